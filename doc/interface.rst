@@ -93,7 +93,8 @@ Bits      Field
           log-probabilities
 43:32     Token count, the number of steps scored (saturates at 4,095)
 46:44     Hypothesis
-48        Saturated: the score sum reached a limit of the Q12.20 range
+48        Saturated: the score sum was clamped to a limit of the Q12.20
+          range
 49        Token range: some target token of the hypothesis was not below
           ``V``
 63:50     Zero

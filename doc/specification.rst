@@ -66,7 +66,7 @@ Requantization
 ~~~~~~~~~~~~~~
 
 Each phase that writes a result has a register ``RQ_<phase>`` with an unsigned 16-bit
-multiplier ``M`` and a 6-bit shift ``S`` (0 to 47). The result of an accumulator
+multiplier ``M`` and a 6-bit shift ``S`` (0 to 63). The result of an accumulator
 ``a`` is ``SAT_w(RHAZ(a * M, S))``, where ``a * M`` is the exact 48-bit signed product
 and the width ``w`` is fixed by the phase.
 
@@ -142,12 +142,12 @@ and target logit ``z_t = -32768``. For each logit ``z``:
 
 ``s`` stays below ``2^28``. The log table is ``LN[i] = round(4096 * ln(1 + i / 256))``.
 For ``s >= 1`` with its leading one at bit ``p``, ``f = floor(s * 256 / 2^p) - 256``
-and ``LOGT(s) = 2839 * (p - 16) + LN[f]`` (Q3.12, signed, 2839 being ln 2 in Q12).
-``LOGT(0) = 0``. At the end of VOCAB the token's log-probability in Q12.20 is
+and ``LOGT(s) = 2839 * (p - 16) + LN[f]`` (Q12, 2839 being ln 2 in Q12). ``LOGT(0) = 0``.
+Its range is -8 to 34,060, so it needs 17 signed bits. At the end of VOCAB the token's log-probability in Q12.20 is
 
 ``lp = (z_t - m) * 4096 - LOGT(s) * 256``
 
-and the hypothesis' score becomes ``SAT_32(score + lp)``. When the sum saturates, the
+and the hypothesis' score becomes ``SAT_32(score + lp)``. When the sum is clamped to a limit, the
 score word's saturation flag is set and stays set for the rest of the utterance. A
 target token that is not below ``V`` leaves ``z_t`` at -32,768 and sets the word's
 token-range flag. The score and the token count (which saturates at 4,095) start at

@@ -1,0 +1,211 @@
+SHIPROCK-ARE verification
+=========================
+
+The engine is checked against a bit-exact reference model written in Python
+(``model/are_model.py``). The model and the testbench build the same port streams from
+one stimulus hash, so a test case is described by a handful of numbers, the token words
+and the expected score words. The case generator (``model/gen_cases.py``) picks the
+requantization settings and the target tokens, runs the model and writes one case file
+per case into ``tests/cases/``. The testbench reads a case file, programs the registers,
+drives the frame, weight and token ports and compares every score word with the file.
+
+Both scripts run from the repository root with the machine's Python 3 and numpy::
+
+    python3 model/gen_cases.py
+    python3 -m pytest -q tests
+
+The first rewrites the case files and prints, for each case, its stream sizes and number
+of score words and then the expected scores. It takes about a second, and the tests take
+a few seconds. A case file that differs from what the generator writes now fails the
+tests, so the files must be regenerated and committed together with any change to the
+model or the generator.
+
+Reference model
+---------------
+
+The model follows the rules of the SHIPROCK-ARE specification (section Arithmetic) and
+the ports, word formats and registers of the SHIPROCK-ARE interface. An ``Engine``
+holds the register file and takes its working copies at START, with FRAMES and VOCAB
+clamped as the interface states. It then takes the ``8F`` frame beats and, for each
+step, the step's weight beats and token words, and returns the score words of the
+hypotheses whose token carried the last flag. The first step reads a zero state, and
+each later step reads the hidden, cell and context values of the step before.
+
+The weight stream is parsed by ``ROWS`` the way the sequencer unpacks it (bias beats,
+then weight bytes with ``k`` outer and the row inner, padding rows at the end of each
+block), so a layout error changes the scores. The scores themselves do not depend on
+``ROWS``, and the tests check that 3, 4 and 5 rows give the same words. Bytes that the
+interface declares ignored (padding rows and the spare bytes of bias beats) may carry
+anything. Lanes of hypotheses that are not live get zero operands, as the array's
+operand isolation gives them, and never reach a score word.
+
+The model has no notion of cycles. It takes each stream as a complete array, so
+back-pressure, stalls, resets and STEP_CYCLES are left to the testbench. For debugging a
+mismatch, ``Engine.trace`` keeps every step's intermediate values per hypothesis: gate
+pre-activations, cell and hidden values, query, scores, running maximum, exponents,
+sums, reciprocals, attention weights, context, logits and the log-probability.
+
+Two rules are worth knowing when the scorer is compared with the model. ``LOGT`` and
+the log-probability are computed as exact integers, and ``LOGT`` reaches 34,060 at
+``s = 2^28 - 1`` (ln 4096 is above 8), so the scorer must hold it in at least 17 signed
+bits, one more than Q3.12 has. The saturation flag is set when the exact
+sum lies outside the Q12.20 range, so a sum that lands exactly on ``-2^31`` does not set
+it.
+
+Stimulus
+--------
+
+Every stimulus byte comes from one 32-bit hash, computed modulo ``2^32`` in the same way
+in Python and SystemVerilog::
+
+    hash(seed, s, n, i):
+        x = seed * 0x9E3779B1 + s * 0x85EBCA77 + n * 0xC2B2AE3D + i * 0x27D4EB2F
+        x ^= x >> 15
+        x *= 0x2C1B3C6D
+        x ^= x >> 12
+        x *= 0x297A2D39
+        x ^= x >> 15
+        return x
+
+A stimulus byte is the low byte of the hash read as a signed INT8. The data map onto the
+hash arguments as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Data
+     - Hash arguments ``(seed, s, n, i)``
+     - Value
+   * - Element ``e`` of frame ``t``
+     - ``(seed, 0, 0, 128 t + e)``
+     - stimulus byte
+   * - Weight ``W[row][k]`` of block ``b``
+     - ``(seed, 1, 0, (b << 20) | (row << 9) | k)``
+     - stimulus byte
+   * - Bias of row ``row`` of block ``b``
+     - ``(seed, 2, 0, (b << 20) | row)``
+     - ``(hash & 0x3FFF) - 0x2000``, an INT32
+   * - Element ``e`` of the embedding of hypothesis ``h`` in step ``n`` (from 0)
+     - ``(seed, 3, n, 64 h + e)``
+     - stimulus byte
+   * - Target token of hypothesis ``h`` in step ``n``
+     - ``(seed, 4, n, h)``
+     - ``hash mod V``
+
+Block 0 holds the LSTM rows (0 to 511, ``K = 320``), block 1 the query rows (0 to 127,
+``K = 128``) and block 2 the output rows (0 to ``V - 1``, ``K = 128``), each numbered
+from 0 within its block. Weights and biases are the same in every step, while the
+embeddings change from step to step. The embedding block carries all eight hypotheses,
+live or not. The generator writes zero into padding rows and spare bias bytes. The token
+hash is used only by the generator, and the testbench takes the tokens from the case
+file.
+
+Requantization settings
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The generator sets each phase's multiplier ``M`` and shift ``S`` from the accumulators
+of the first step. For every phase in turn it takes the accumulators of the live
+hypotheses and the real rows, computes their standard deviation in integer arithmetic,
+and chooses the largest ``S`` (at most 47) for which ``M = round(target x 2^S / std)``
+fits in 16 bits. The requantized values then have about the standard deviation below,
+which spreads them over their format with almost no saturation.
+
+======== ============ =================================
+Phase    Target std   Meaning
+======== ============ =================================
+LSTM     6,144        1.5 in Q3.12
+QUERY    32           a quarter of the INT8 range
+SCORE    512          2 nats in Q7.8
+CONTEXT  32           a quarter of the INT8 range
+VOCAB    512          2 nats in Q7.8
+======== ============ =================================
+
+Later steps add the old hidden and context values to the LSTM inputs, so their gate
+values spread about a third wider. The saturate case sets VOCAB to ``M = 65535`` and
+``S = 0``, so nearly every logit sits at an end of Q7.8.
+
+Case files
+----------
+
+A case file ``tests/cases/NAME.hex`` is read with ``$readmemh``. Its first line is a
+``//`` comment saying that it is generated, and it then holds exactly 784 lines of one
+32-bit word each in hexadecimal, with no further comments. Unused words are zero.
+
+=============================== ==================================================
+Word                            Contents
+=============================== ==================================================
+0                               Format tag ``0x41524331``
+1                               ``F``, frames (1 to 256)
+2                               ``V``, vocabulary size (1 to 4,096)
+3                               LIVE mask (bits 7:0)
+4                               Seed
+5                               ``N``, steps (1 to 32)
+6 to 10                         RQ_LSTM, RQ_QUERY, RQ_SCORE, RQ_CONTEXT, RQ_VOCAB
+                                as register values
+11                              ``ROWS`` that the generator ran with
+12                              ``E``, number of expected score words
+13 to 15                        Zero
+``16 + 8 n + h``                Token word of hypothesis ``h`` in step ``n``, or 0
+                                when nothing is sent
+``272 + 2 e``, ``273 + 2 e``    Low and high 32 bits of expected score word ``e``
+=============================== ==================================================
+
+A token word is the port's token word with bit 30 set to mark it as present. The
+testbench clears bit 30 before sending it. A live hypothesis has a token word in every
+step up to and including the one whose word carries the last flag. Token words for a
+hypothesis that is not live appear only in cases that test TOKEN_ERROR. Score words are
+listed in emission order, steps in order and hypotheses ascending within a step.
+
+Word 11 records the array rows read from ``are_pkg``. The expected words do not depend
+on it, but the stream that the testbench builds does.
+
+Cases
+-----
+
+=========== ===== ====== ====== ===== ================== ====== ======================================
+Case        F     V      LIVE   Steps Hypothesis ends    Score  Use
+                                      at step            words
+=========== ===== ====== ====== ===== ================== ====== ======================================
+workload    256   4,096  0xFF   1     0                  8      Throughput figure and full-load power
+short       64    512    0xFF   1     0                  8      Short-utterance throughput figure
+partial     256   4,096  0x24   1     0                  2      Partial-load power, two live
+one_live    5     37     0x08   2     1                  1      A single live hypothesis (3), dead
+                                                                 slots as bubbles
+staggered   7     37     0xFF   4     ``h mod 4``        8      Hypotheses ending in different steps,
+                                                                 ``F`` and ``V`` not multiples of
+                                                                 ``ROWS``, targets 0 and ``V - 1``
+one_frame   1     9      0x5A   2     1                  4      Single frame, attention weight
+                                                                 saturated at 127
+saturate    1     4      0x03   10    9                  2      Score saturation and the token-range
+                                                                 flag
+small       3     11     0xFF   2     1                  8      Cheap case for reset and
+                                                                 back-pressure runs
+=========== ===== ====== ====== ===== ================== ====== ======================================
+
+In the saturate case hypothesis 0 takes a target whose logit is -32,768 while the
+maximum is 32,767 in every step, so each step adds about -256.0 to its score. The sum
+crosses -2,048 in step 7 and stays at ``-2^31`` with the saturation flag set. After the
+ten steps a plain 32-bit sum would have wrapped to about +1,533. Hypothesis 1 takes
+token 4, which is not below ``V``, in step 4, and its word carries the token-range flag.
+The generator searches the seed from ``0x5A700000`` upwards until hypothesis 0 has
+logits at both ends of Q7.8 in every step.
+
+Model tests
+-----------
+
+``tests/test_model.py`` checks every arithmetic function at its edges (rounding ties of
+both signs, the sigmoid breakpoints, the tanh clamp, the exponent table boundary, the
+reciprocal, the attention-weight and score saturation, ``LOGT``), the word formats, the
+registers and the clamping of FRAMES and VOCAB. It checks the stream length (45,248
+beats at 4 rows and ``V = 4096``) and the position of sample weights, biases, embedding
+bytes and padding at 3, 4 and 5 rows against the formulas of the interface document.
+Every case with a small vocabulary is run at 3, 4 and 5 rows, and three cases are also
+recomputed by plain per-hypothesis loops that take the weights from the hash instead of
+the stream. A last test regenerates all case files into a temporary folder and compares
+them with the committed ones.
+
+Testbench runs
+--------------
+
+The testbench runs are listed below.
