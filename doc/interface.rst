@@ -169,8 +169,9 @@ An access is a four-phase handshake. The requester raises ``cfg_req`` with ``cfg
 ``cfg_addr`` and ``cfg_wdata`` stable, the block raises ``cfg_ack`` when the access is
 done (``cfg_rdata`` valid with it for a read), the requester drops ``cfg_req``, and the
 block drops ``cfg_ack``. The requester may raise the next request once it sees
-``cfg_ack`` low. An access takes about five ``clk_cfg`` cycles, three of which settle
-the handshake after ``cfg_req`` falls.
+``cfg_ack`` low. An access takes about nine ``clk_cfg`` cycles (45 ns): about four from
+``cfg_req`` to ``cfg_ack``, and four or five more before the next request is taken,
+while the acknowledge settles after ``cfg_req`` falls.
 
 Operation
 ---------

@@ -194,9 +194,11 @@ Lane ``(r, h)`` sits in row ``r`` and hypothesis column ``h``. Each cycle the se
 presents ``ROWS`` row bytes, eight lane bytes, the row and hypothesis enables and the
 group control (valid, first, last). The array has three stages:
 
-1. Broadcast registers, one per row and one per hypothesis. A disabled row or
-   hypothesis loads zero, so the multipliers of a dead or idle lane see zero operands
-   (operand isolation).
+1. Broadcast registers, one per row and one per hypothesis. The row register holds
+   the radix-4 Booth digit selects of its weight byte and the hypothesis register holds
+   the activation and its negation, so a lane only selects and adds partial products.
+   A disabled row or hypothesis loads zero, so the multipliers of a dead or idle lane
+   see zero operands (operand isolation).
 2. The 8 x 8 product register of each lane.
 3. The accumulator: ``acc = (first ? bias : acc) + product``. The clear and the
    isolation select sit inside this one-cycle loop, which is the array's hardest path.
@@ -210,7 +212,7 @@ Drain and requantizer
 ~~~~~~~~~~~~~~~~~~~~~
 
 The drain holds ``ROWS`` x 8 accumulators and issues them in fixed slots, row by row
-with the hypothesis inner, one slot a cycle. A slot of a dead hypothesis or of a padded
+with the hypothesis inner, one slot a cycle, the first two cycles after the capture. A slot of a dead hypothesis or of a padded
 row (beyond 512, 128, ``F`` or ``V``) passes as a gated bubble: it keeps its place and
 tag but is not valid. A hypothesis therefore reaches each shared pipeline at most once
 every 8 cycles, so the per-hypothesis loops in the normalizer and scorer can be up to
@@ -240,14 +242,17 @@ Attention normalizer
 
 In SCORE the normalizer updates ``m_h`` from each valid score slot and packs the eight
 16-bit scores of frame ``t`` into word ``t`` of the old state macro, which the LSTM phase
-no longer needs. In NORM it reads one score word per 8 cycles, turns the eight scores
-into exponents in a shared pipeline, adds them into ``S_h`` and writes the exponent word
-back in place, so the macro sees one read and one write in 8 cycles (the write wins a
-conflict). A serial divider then forms the eight reciprocals (about 34 cycles each).
-In CONTEXT the sequencer reads exponent word ``t`` every cycle and the normalizer's
-eight 16 x 16 multipliers, each cut after its compressor tree, return the attention
-weights of frame ``t`` a fixed two cycles after the read data, so the read is issued
-at least two cycles ahead of its frame bytes.
+no longer needs. NORM then makes three passes. The first reads one score word per 8
+cycles, turns the eight scores into exponents in a shared pipeline, adds them into
+``S_h`` and writes the exponent word back in place, so the macro sees one read and one
+write in 8 cycles (the write wins a conflict). A serial divider then forms the eight
+reciprocals (34 cycles each). The third pass reads each exponent word again, forms the
+eight attention weights with one shared 16 x 16 multiplier, cut after its compressor
+tree, and writes them back in place, again one read and one write in 8 cycles. In
+CONTEXT the sequencer reads attention word ``t`` every cycle and the normalizer
+registers its eight weights and presents them two cycles after the read data, so the
+read is issued three cycles ahead of the array cycle that uses them. A first version
+formed the weights in CONTEXT with eight multipliers, which cost about 13,000 cells.
 
 Scorer
 ~~~~~~
@@ -298,7 +303,8 @@ Words        New macro during the step         Old macro during the step
 64-191       new cell (LSTM writes)            old cell (LSTM reads), then scores
 192-255      embedding (EMB), query (QUERY),   old context (LSTM reads), then scores
              new context (CONTEXT)
-0 to F-1                                       scores (SCORE), exponents (NORM)
+0 to F-1                                       scores (SCORE), exponents, then
+                                               attention weights (NORM)
 ============ ================================= =======================================
 
 At the end of a step the macros swap roles. In the first step of an utterance every
@@ -315,8 +321,9 @@ LSTM     embedding reads (every other cycle, k < 64),  context and hidden reads 
 QUERY    hidden reads (every other cycle), query       none
          writes
 SCORE    query reads (every other cycle)               score writes
-NORM     none                                          one read and one write per 8 cycles
-CONTEXT  context writes                                exponent reads every cycle
+NORM     none                                          one read and one write per 8 cycles,
+                                                       in two passes
+CONTEXT  context writes                                attention-word reads every cycle
 VOCAB    hidden reads (every other cycle)              none
 ======== ============================================= =============================================
 
@@ -338,10 +345,10 @@ Throughput
 
 The array cycles of a step are the weight count over the rows. At 4 rows, 256 frames
 and 4,096 entries: 128 x 320 (LSTM) + 32 x 128 (QUERY) + 64 x 128 (SCORE) + 32 x 256
-(CONTEXT) + 1,024 x 128 (VOCAB) = 192,512 cycles. NORM adds 8 cycles a frame and about
+(CONTEXT) + 1,024 x 128 (VOCAB) = 192,512 cycles. NORM adds 16 cycles a frame and about
 280 for the reciprocals, EMB 32, and the six phase barriers and EMIT a few tens each,
-for about 195,000 in all against the limit of 200,000. At 64 frames and 512 entries
-the array needs 65,536 cycles and the step about 66,700 against 73,500. The bias words
+for about 197,300 in all against the limit of 200,000. At 64 frames and 512 entries
+the array needs 65,536 cycles and the step about 67,200 against 73,500. The bias words
 are read in the weight reader's spare cycles and cost nothing.
 
 The weight port delivers 16 bytes a cycle against ``ROWS`` consumed, so after EMB the

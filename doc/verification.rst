@@ -209,3 +209,115 @@ Testbench runs
 --------------
 
 The testbench runs are listed below.
+
+The testbench (``tb/shiprock_are_tb.sv``, with the stimulus functions in
+``tb/are_stimulus_pkg.sv``) is written from the interface and the specification alone.
+It drives ``clk`` at the period given by ``+period_ns`` and ``clk_cfg`` at 5 ns with a
+phase taken from ``+seed``, reads ``ROWS`` from the ID register and builds the frame
+and weight streams for that row count. Bytes that the interface declares ignored carry
+junk from a hash space of their own (``+pad=zero`` sends zeros instead), so a layout
+error in the padding changes the scores. Each port has its own process, so valid and
+ready gaps are drawn per port and per run. Every score word is compared bit-exact with
+the case file, in order.
+
+Every run also checks the following, from the first reset on:
+
+* No ready or valid output is high while the synchronized core reset acts or in its
+  first cycle after, which at the pins is the rising edges two and three cycles after
+  ``rst_n`` is sampled low. No beat moves then.
+* A score word once offered stays valid and unchanged until it is taken.
+* ``cfg_ack`` rises only while ``cfg_req`` is high, falls only after ``cfg_req`` has
+  fallen (a core reset may cut it short), is low in a configuration reset, and
+  ``cfg_rdata`` holds while a read is acknowledged.
+* No frame beat is taken before START or beyond ``8F``, no token word outside BUSY or
+  before the last frame beat, and no weight beat beyond the stream. At the end of an
+  utterance every beat and token has been taken, BUSY and LOADING are low, STEP equals
+  the number of steps and STEP_CYCLES is not zero.
+* A watchdog ends a run that stops making progress, with the counts of beats, tokens
+  and score words reached.
+
+The last line of a run is ``BENCH PASS`` or ``BENCH FAIL`` with the number of errors and
+the first one. The throughput runs print ``FIGURE step_cycles`` and
+``FIGURE short_step_cycles`` from STEP_CYCLES, and ``FIGURE array_rows`` comes from the
+ID register. The power runs print ``FIGURE window_start_ns`` and
+``FIGURE window_end_ns``. For workload and partial the window runs from the last frame
+beat to the last score word, so it covers the decoder step. The idle window has the
+workload's length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 50 12
+
+   * - Run
+     - Plusargs
+     - What it checks
+     - Core cycles
+   * - workload
+     - ``+test=workload``
+     - Case workload with every port at full rate. Scores, step cycles, the full-load
+       power window
+     - 200,000
+   * - short
+     - ``+test=short``
+     - Case short at full rate. Scores and step cycles
+     - 70,000
+   * - partial
+     - ``+test=partial``
+     - Case partial (two live) at full rate, with FRAMES and VOCAB written as 0x1FF and
+       0x1FFF so that the block clamps them to 256 and 4,096. Scores, the partial-load
+       power window
+     - 200,000
+   * - idle
+     - ``+test=idle``
+     - Registers programmed as for workload and no START, ports idle for the length of
+       a workload step. ``frame_ready``, ``token_ready`` and ``score_valid`` stay low,
+       STATUS and STEP stay zero. The idle power window
+     - 197,000
+   * - one_live
+     - ``+test=one_live +seed=11``
+     - Case one_live with random gaps and pauses on all four ports, and a frame beat
+       offered after the last one that must not be taken
+     - 100,000
+   * - staggered
+     - ``+test=staggered +seed=12``
+     - Case staggered with gaps. In step 1 a second token for a live hypothesis (with
+       another target) and a token for a hypothesis that ended in step 0 are sent before
+       the step's last live token. TOKEN_ERROR is set, cleared by a write of 1, and the
+       scores do not change
+     - 196,000
+   * - one_frame
+     - ``+test=one_frame +seed=13``
+     - Case one_frame with gaps, FRAMES written as 0 (used as 1), and a duplicate token
+       and a token for a hypothesis that was never live in step 0
+     - 98,000
+   * - saturate
+     - ``+test=saturate +seed=14``
+     - Case saturate (ten steps) with gaps and FRAMES written as 0. The saturation and
+       token-range flags
+     - 472,000
+   * - registers
+     - ``+test=registers +seed=15``
+     - Reset values, unmapped and read-only addresses, field widths, write-1-to-clear,
+       START with LIVE zero and START while busy (START_IGNORED), at least 512 weight
+       beats taken before START, BUSY and LOADING while the frame port is held. During
+       case small, writes to VOCAB, FRAMES, LIVE and the RQ registers with values that
+       would change the utterance are read back at once and leave the scores as they
+       are. A second utterance of case small then starts from the registers as
+       programmed again and gives the same scores
+     - 206,000
+   * - resets
+     - ``+test=resets +seed=16 +verilator+rand+reset+2 +verilator+seed+16``
+     - Both resets at their minimum lengths from a random start. A core reset after
+       writes of other data (registers read their reset values) with a read in the first
+       cycle after it. A core reset at each of 64 core cycles around a read and around a
+       write of VOCAB, and a configuration reset at each of 10 cycles around a write and
+       a read of FRAMES (every other one with the request held through it), each
+       followed by a read in its first cycle after and a check of every register
+       against the outcomes that the SHIPROCK-ARE interface gives (section Where
+       requests meet). A core reset alone while frames load,
+       both resets together while a token and weights wait and a read is in flight, a
+       core reset while a score word waits with ``score_ready`` low. After each, the
+       senders offer the next utterance's beats in the first cycle after the reset. A
+       last utterance of case small with three configuration resets during it gives the
+       expected scores and leaves the core registers unchanged
+     - 220,000
