@@ -2,8 +2,9 @@
 // and packs the eight scores of a frame into one word of the old state macro. NORM
 // reads those words back one every eight cycles, replaces each score by its table
 // exponent, sums the exponents per hypothesis and writes the word back, and a
-// shared restoring divider then forms the eight reciprocals of the sums. In CONTEXT
-// the eight attention weights of a frame leave two cycles after its exponent word.
+// shared restoring divider then forms the eight reciprocals of the sums. A second
+// walk over the words turns each exponent into its attention weight with one shared
+// multiplier, and in CONTEXT the weights of a frame leave two cycles after its word.
 
 module are_normalizer
   import are_pkg::*;
@@ -27,7 +28,9 @@ module are_normalizer
   input  logic         norm_start,
   output logic         norm_done,
   input  logic         ctx_exp_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [127:0] ctx_exp,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [63:0]  att,
   output logic         att_valid,
   output logic         wr_req,
@@ -191,54 +194,64 @@ module are_normalizer
   end
 
   // ------------------------------------------------------------------
-  // NORM: exponent pass
+  // NORM: exponent pass, then weight pass over the same words
 
-  logic       norm_go;
-  logic       norm_active;
-  logic       divide_start;
-  logic [8:0] read_frame;
-  logic       read_inflight;
-  logic       word_full;
-  logic [2:0] word_hyp;
-  logic       last_read;
+  logic        norm_go;
+  logic        exponent_pass;
+  logic        divide_start;
+  logic        divide_last;
+  logic        weight_go;
+  logic        weight_pass;
+  logic        weight_end;
+  logic [15:0] reciprocal [HYPS];
+  logic [8:0]  read_frame;
+  logic        read_inflight;
+  logic        word_next;
+  logic        word_full;
+  logic        tree_load;
+  logic [2:0]  word_hyp;
+  logic        last_read;
 
   assign last_read = read_frame == frames;
-  assign rd_req = norm_active & ~last_read & ~read_inflight & (~word_full | (word_hyp >= 3'd6));
+  assign rd_req = (exponent_pass | weight_pass) & ~last_read & ~read_inflight & (~word_full | (word_hyp >= 3'd6));
   assign rd_addr = read_frame[7:0];
+  assign word_next = read_inflight | (word_full & (word_hyp != 3'd7));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       norm_go <= 1'b0;
       read_inflight <= 1'b0;
       word_full <= 1'b0;
+      tree_load <= 1'b0;
       word_hyp <= '0;
     end else begin
       norm_go <= norm_start;
       read_inflight <= rd_req & rd_ack;
-      if (read_inflight) begin
-        word_full <= 1'b1;
-      end else if (word_hyp == 3'd7) begin
-        word_full <= 1'b0;
-      end
+      word_full <= word_next;
+      tree_load <= word_next & weight_pass;
       word_hyp <= word_full ? word_hyp + 3'd1 : 3'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      norm_active <= 1'b0;
+      exponent_pass <= 1'b0;
+      weight_go <= 1'b0;
+      weight_pass <= 1'b0;
     end else begin
-      norm_active <= norm_go | (norm_active & ~divide_start);
+      exponent_pass <= norm_go | (exponent_pass & ~divide_start);
+      weight_go <= divide_last;
+      weight_pass <= weight_go | (weight_pass & ~weight_end);
     end
   end
 
   // read pointer, advanced in the cycle the read data returns
   logic gclk_read;
 
-  are_clock_gate u_cg_read (.clk(clk), .enable(norm_go | read_inflight | rst), .test_enable(scan_en), .gclk(gclk_read));
+  are_clock_gate u_cg_read (.clk(clk), .enable(norm_go | weight_go | read_inflight | rst), .test_enable(scan_en), .gclk(gclk_read));
 
   always_ff @(posedge gclk_read) begin
-    if (rst | norm_go) begin
+    if (rst | norm_go | weight_go) begin
       read_frame <= '0;
     end else begin
       read_frame <= read_frame + 9'd1;
@@ -259,16 +272,22 @@ module are_normalizer
     end
   end
 
-  // stage a: (m - s + 4) >> 3
-  logic               a_valid;
-  logic [2:0]         a_hyp;
-  logic signed [14:0] index;
-  logic signed [14:0] a_index;
-  logic               gclk_a;
+  // stage a: (m - s + 4) >> 3, or e r + 2^23 as a carry-save pair
+  logic                  a_valid;
+  logic [2:0]            a_hyp;
+  logic [15:0]           lane;
+  logic signed [14:0]    index;
+  logic signed [14:0]    a_index;
+  logic [TREE_WIDTH-1:0] a_sum;
+  logic [TREE_WIDTH-1:0] a_carry;
+  logic                  gclk_a;
+  logic                  gclk_tree;
 
-  assign index = 15'((18'(maximum[word_hyp]) - 18'($signed(word[16*word_hyp +: 16])) + 18'sd4) >>> 3);
+  assign lane = word[16*word_hyp +: 16];
+  assign index = 15'((18'(maximum[word_hyp]) - 18'($signed(lane)) + 18'sd4) >>> 3);
 
   are_clock_gate u_cg_a (.clk(clk), .enable(word_full | rst), .test_enable(scan_en), .gclk(gclk_a));
+  are_clock_gate u_cg_tree (.clk(clk), .enable(tree_load | rst), .test_enable(scan_en), .gclk(gclk_tree));
 
   always_ff @(posedge gclk_a) begin
     if (rst) begin
@@ -280,30 +299,50 @@ module are_normalizer
     end
   end
 
-  // stage b: table exponent, zero beyond the table
+  always_ff @(posedge gclk_tree) begin
+    if (rst) begin
+      a_sum <= '0;
+      a_carry <= '0;
+    end else begin
+      {a_carry, a_sum} <= weight_tree(lane, reciprocal[word_hyp]);
+    end
+  end
+
+  // stage b: table exponent, zero beyond the table, or min(127, (e r + 2^23) >> 24)
   // A dead hypothesis needs no mask here. Its slots were stored as zero and its
   // maximum stayed at -32768, so m - s + 4 is negative and falls outside the table.
+  // Its sum is then zero, and so are its reciprocal and weights.
   logic        b_valid;
   logic [2:0]  b_hyp;
-  logic [15:0] b_exponent;
+  logic [15:0] b_result;
   logic [15:0] table_value;
   logic        in_table;
+  logic [8:0]  rounded;
+  logic [7:0]  weight;
   logic        gclk_b;
   logic [7:0]  sum_enable;
 
   are_exp_table u_exp_table (.index(a_index[7:0]), .value(table_value));
 
   assign in_table = a_index[14:8] == 7'd0;
+  assign rounded = 9'((a_sum + a_carry) >> 24);
+  assign weight = (rounded[8:7] != 2'd0) ? 8'd127 : {1'b0, rounded[6:0]};
 
   are_clock_gate u_cg_b (.clk(clk), .enable(a_valid | rst), .test_enable(scan_en), .gclk(gclk_b));
 
   always_ff @(posedge gclk_b) begin
     if (rst) begin
       b_hyp <= '0;
-      b_exponent <= '0;
+      b_result <= '0;
     end else begin
       b_hyp <= a_hyp;
-      b_exponent <= in_table ? table_value : 16'd0;
+      if (weight_pass) begin
+        b_result <= {8'd0, weight};
+      end else if (in_table) begin
+        b_result <= table_value;
+      end else begin
+        b_result <= '0;
+      end
     end
   end
 
@@ -320,7 +359,7 @@ module are_normalizer
       b_valid <= a_valid;
       norm_clear <= norm_start;
       for (int h = 0; h < HYPS; h++) begin
-        sum_enable[h] <= a_valid & (a_hyp == 3'(h));
+        sum_enable[h] <= a_valid & ~weight_pass & (a_hyp == 3'(h));
       end
     end
   end
@@ -338,26 +377,28 @@ module are_normalizer
       if (rst | norm_clear) begin
         value <= '0;
       end else begin
-        value <= value + 24'(b_exponent);
+        value <= value + 24'(b_result);
       end
     end
 
     assign total[h] = value;
   end
 
-  // exponent word and its frame
-  logic         gclk_exponent_word;
-  logic [111:0] exponent_word;
+  // exponent or weight word and its frame
+  // Weight h is kept in the low byte of lane h, so the word has the exponent
+  // word's layout and the upper bytes are zero.
+  logic         gclk_result_word;
+  logic [111:0] result_word;
   logic [7:0]   write_frame;
 
-  are_clock_gate u_cg_exponent_word (.clk(clk), .enable(b_valid | norm_clear | rst), .test_enable(scan_en), .gclk(gclk_exponent_word));
+  are_clock_gate u_cg_result_word (.clk(clk), .enable(b_valid | norm_clear | weight_go | rst), .test_enable(scan_en), .gclk(gclk_result_word));
 
-  always_ff @(posedge gclk_exponent_word) begin
-    if (rst | norm_clear) begin
-      exponent_word <= '0;
+  always_ff @(posedge gclk_result_word) begin
+    if (rst | norm_clear | weight_go) begin
+      result_word <= '0;
       write_frame <= '0;
     end else begin
-      exponent_word <= {b_exponent, exponent_word[111:16]};
+      result_word <= {b_result, result_word[111:16]};
       if (b_hyp == 3'd7) begin
         write_frame <= write_frame + 8'd1;
       end
@@ -366,13 +407,13 @@ module are_normalizer
 
   // pending write
   logic score_done;
-  logic exponent_done;
+  logic result_done;
   logic gclk_write;
 
   assign score_done = s1_complete;
-  assign exponent_done = b_valid & (b_hyp == 3'd7);
+  assign result_done = b_valid & (b_hyp == 3'd7);
 
-  are_clock_gate u_cg_write (.clk(clk), .enable(score_done | exponent_done | rst), .test_enable(scan_en), .gclk(gclk_write));
+  are_clock_gate u_cg_write (.clk(clk), .enable(score_done | result_done | rst), .test_enable(scan_en), .gclk(gclk_write));
 
   always_ff @(posedge gclk_write) begin
     if (rst) begin
@@ -381,8 +422,8 @@ module are_normalizer
     end else if (score_done) begin
       write_word <= {score_slot, score_word};
       write_address <= s1_row;
-    end else if (exponent_done) begin
-      write_word <= {b_exponent, exponent_word};
+    end else if (result_done) begin
+      write_word <= {b_result, result_word};
       write_address <= write_frame;
     end
   end
@@ -391,7 +432,7 @@ module are_normalizer
     if (rst) begin
       write_pending <= 1'b0;
     end else begin
-      write_pending <= score_done | exponent_done | (write_pending & ~wr_ack);
+      write_pending <= score_done | result_done | (write_pending & ~wr_ack);
     end
   end
 
@@ -412,10 +453,10 @@ module are_normalizer
   logic [24:0] trial;
   logic [24:0] difference;
   logic [7:0]  reciprocal_enable;
-  logic        divide_last;
 
   assign norm_idle = ~norm_go & ~read_inflight & ~word_full & ~a_valid & ~b_valid;
-  assign divide_start = norm_active & last_read & norm_idle;
+  assign divide_start = exponent_pass & last_read & norm_idle;
+  assign weight_end = weight_pass & last_read & norm_idle & ~write_pending;
   assign divisor = total[divide_hyp];
   assign trial = {remainder, quotient[31]};
   assign difference = trial - {1'b0, divisor};
@@ -460,7 +501,7 @@ module are_normalizer
       reciprocal_enable <= '0;
     end else begin
       dividing <= divide_start | (dividing & ~divide_last);
-      norm_done <= divide_last;
+      norm_done <= weight_end;
       for (int h = 0; h < HYPS; h++) begin
         reciprocal_enable[h] <= dividing & (divide_step == 6'd32) & (divide_hyp == 3'(h));
       end
@@ -470,7 +511,6 @@ module are_normalizer
   // Only a live sum reaches 2^16 or more, so its quotient always fits 16 bits. The
   // clamp keeps any other sum from wrapping.
   logic [15:0] reciprocal_value;
-  logic [15:0] reciprocal [HYPS];
 
   assign reciprocal_value = (divisor == 24'd0) ? 16'd0 : (quotient[31:16] != 16'd0) ? 16'hFFFF : quotient[15:0];
 
@@ -492,7 +532,7 @@ module are_normalizer
   end
 
   // ------------------------------------------------------------------
-  // CONTEXT: attention weights, min(127, (e r + 2^23) >> 24)
+  // CONTEXT: attention weights from the weight word
 
   logic p1_valid;
 
@@ -506,50 +546,39 @@ module are_normalizer
     end
   end
 
-  logic gclk_p1;
-  logic gclk_att;
+  logic        gclk_p1;
+  logic        gclk_att;
+  logic [63:0] p1_weights;
 
   are_clock_gate u_cg_p1 (.clk(clk), .enable(ctx_exp_valid | rst), .test_enable(scan_en), .gclk(gclk_p1));
   are_clock_gate u_cg_att (.clk(clk), .enable(p1_valid | rst), .test_enable(scan_en), .gclk(gclk_att));
 
-  for (genvar h = 0; h < HYPS; h++) begin : g_weight
-    logic [TREE_WIDTH-1:0] p1_sum;
-    logic [TREE_WIDTH-1:0] p1_carry;
-    logic [8:0]            rounded;
-    logic [7:0]            weight;
-    logic [7:0]            att_value;
-
-    always_ff @(posedge gclk_p1) begin
-      if (rst) begin
-        p1_sum <= '0;
-        p1_carry <= '0;
-      end else begin
-        {p1_carry, p1_sum} <= weight_tree(ctx_exp[16*h +: 16], reciprocal[h]);
+  always_ff @(posedge gclk_p1) begin
+    if (rst) begin
+      p1_weights <= '0;
+    end else begin
+      for (int h = 0; h < HYPS; h++) begin
+        p1_weights[8*h +: 8] <= ctx_exp[16*h +: 8];
       end
     end
-
-    assign rounded = 9'((p1_sum + p1_carry) >> 24);
-    assign weight = (rounded[8:7] != 2'd0) ? 8'd127 : {1'b0, rounded[6:0]};
-
-    always_ff @(posedge gclk_att) begin
-      if (rst) begin
-        att_value <= '0;
-      end else begin
-        att_value <= weight;
-      end
-    end
-
-    assign att[8*h +: 8] = att_value;
   end
 
-  assign busy = take | s1_go | write_pending | norm_go | norm_active | read_inflight | word_full | a_valid | b_valid | dividing | p1_valid;
+  always_ff @(posedge gclk_att) begin
+    if (rst) begin
+      att <= '0;
+    end else begin
+      att <= p1_weights;
+    end
+  end
+
+  assign busy = take | s1_go | write_pending | norm_go | exponent_pass | read_inflight | word_full | a_valid | b_valid | dividing | weight_go | weight_pass | p1_valid;
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!((score_done | exponent_done) & write_pending & ~wr_ack))
+      assert (!((score_done | result_done) & write_pending & ~wr_ack))
       else $error("state word completed while the previous write is still pending");
       assert (!(read_inflight & word_full & (word_hyp != 3'd7)))
-      else $error("score word read back before the previous one was used");
+      else $error("state word read back before the previous one was used");
       assert (rd_valid == read_inflight)
       else $error("read data not in the cycle after the accepted read");
     end
