@@ -284,9 +284,15 @@ module are_requant
   assign word_end2 = go2 && narrow2 && row2[0] && hyp2 == 3'd7 && row2 < 12'd128;
   assign pack_byte = res_valid ? res_value[7:0] : 8'd0;
 
+  // byte lanes by constant index, since Yosys reads a variable part-select on the
+  // left-hand side as a write of zero
   always_comb begin
     packed_word = pack;
-    packed_word[8*(8*int'(res_row[0])+int'(res_hyp)) +: 8] = pack_byte;
+    for (int b = 0; b < 16; b++) begin
+      if (4'(b) == {res_row[0], res_hyp}) begin
+        packed_word[8*b +: 8] = pack_byte;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

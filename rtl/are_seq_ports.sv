@@ -122,9 +122,11 @@ module are_seq_ports
       if (step_begin) begin
         token_last <= '0;
       end
-      if (token_use) begin
-        tokens[12*token_hyp +: 12] <= token_value;
-        token_last[token_hyp] <= token_end;
+      for (int h = 0; h < 8; h++) begin
+        if (token_use && token_hyp == 3'(h)) begin
+          tokens[12*h +: 12] <= token_value;
+          token_last[h] <= token_end;
+        end
       end
     end
   end
