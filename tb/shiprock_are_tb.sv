@@ -1093,8 +1093,15 @@ module shiprock_are_tb;
   task automatic report_step_cycles(input string figure, input int limit);
     logic [31:0] data;
     real scaled;
+    int array_cycles;
     reg_read(REG_STEP_CYCLES, data);
     $display("FIGURE %s %0d", figure, data);
+    // a step takes at least its array cycles, and no more than the whole utterance
+    array_cycles = predicted_step_cycles(case_frames, case_vocab, array_rows) - 8 * case_frames - 652;
+    if (data < array_cycles || data > score_last_cycle - start_cycle) begin
+      report_error($sformatf("STEP_CYCLES %0d outside %0d to %0d", data, array_cycles,
+                             score_last_cycle - start_cycle));
+    end
     scaled = data * array_rows / 4.0;
     if (scaled <= limit) begin
       $display("NOTE %s at 4 rows: %0.0f, within the specification's %0d", figure, scaled, limit);
