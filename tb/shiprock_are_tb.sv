@@ -1094,8 +1094,12 @@ module shiprock_are_tb;
     logic [31:0] data;
     real scaled;
     int array_cycles;
+    logic [31:0] again;
     reg_read(REG_STEP_CYCLES, data);
     $display("FIGURE %s %0d", figure, data);
+    // the figure holds still once the step has ended
+    reg_read(REG_STEP_CYCLES, again);
+    expect_equal("STEP_CYCLES read again", again, data);
     // a step takes at least its array cycles, and no more than the whole utterance
     array_cycles = predicted_step_cycles(case_frames, case_vocab, array_rows) - 8 * case_frames - 652;
     if (data < array_cycles || data > score_last_cycle - start_cycle) begin
