@@ -321,3 +321,21 @@ workload's length.
        last utterance of case small with three configuration resets during it gives the
        expected scores and leaves the core registers unchanged
      - 220,000
+
+Mutants and coverage
+--------------------
+
+``signoff run --only mutants`` at commit e85ef6b caught enough mutants to pass, and
+left these survivors, each a known gap of the bench:
+
+* ``score_en_q`` of the score port held at 1. It only keeps the score skid's clock gate
+  open, so no port shows it. The power runs are the only place it costs anything.
+* One bit of the scorer's rescale compressor tree. The cases never reach sums whose
+  upper partial products carry there.
+* ``divisor == 0`` with one bit stuck. A zero sum only occurs for a dead hypothesis,
+  whose weights never reach a score.
+* ``step_end`` held at 1 in the STEP_CYCLES logic. The bench now reads STEP_CYCLES twice
+  and requires it to hold still, which this mutant breaks. The next mutant run shows
+  whether that catches it.
+
+``signoff run --only coverage`` passed the 90% line and branch bars with the ten runs.

@@ -89,9 +89,9 @@ for index, (inst, channel) in enumerate(row):
     check(core.xMin() <= box.xMin() and box.xMax() <= core.xMax() and box.yMin() >= core.yMin(), f"{name} inside the core")
     check(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"), f"{name} fixed")
     check(inst.getOrient() == ("MY" if west else "R0"), f"{name} is {'MY' if west else 'R0'}")
-    pins = [iterm.getBBox() for iterm in inst.getITerms() if iterm.getSigType() not in ("POWER", "GROUND")]
+    pins = [iterm.getAvgXY()[1] for iterm in inst.getITerms() if iterm.getSigType() not in ("POWER", "GROUND")]
     facing = box.xMax() if west else box.xMin()
-    check(all(abs((pin.xMin() + pin.xMax()) // 2 - facing) < box.getDX() // 10 for pin in pins), f"{name} pins face the channel")
+    check(pins and all(abs(x - facing) < box.getDX() // 10 for x in pins), f"{name} pins face the channel")
     margins = inst.getHalo()
     check(margins is not None and min(margins.xMin(), margins.yMin(), margins.xMax(), margins.yMax()) >= halo,
           f"{name} keep-out of {halo / dbu} um")
@@ -117,8 +117,17 @@ def overlaps(box, area):
     return box.xMin() < area[2] and box.xMax() > area[0] and box.yMin() < area[3] and box.yMax() > area[1]
 
 
-rows = [r.getBBox() for r in block.getRows()]
-check(not any(overlaps(r, area) for r in rows for area in blocked), "no row within a macro keep-out")
+def row_area(row):
+    x, y = row.getOrigin()
+    site = row.getSite()
+    return (x, y, x + row.getSiteCount() * row.getSpacing(), y + site.getHeight())
+
+
+def inside(first, second):
+    return first[0] < second[2] and first[2] > second[0] and first[1] < second[3] and first[3] > second[1]
+
+
+check(not any(inside(row_area(r), area) for r in block.getRows() for area in blocked), "no row within a macro keep-out")
 if arguments.legal:
     intruders = [inst.getName() for inst in block.getInsts()
                  if not inst.getMaster().isBlock() and inst.isPlaced() and any(overlaps(inst.getBBox(), area) for area in blocked)]
@@ -163,15 +172,55 @@ supply_layers = {box.getTechLayer().getName() for bterm in block.getBTerms() if 
 check(supply_layers == {"M9"}, f"supply pins on {sorted(supply_layers)}")
 
 # Scan flops
+# Port and repair buffers may sit on the scan nets, so connections are traced
+# through them.
+def is_buffer(inst):
+    return re.match(r"(BUF|HB)", inst.getMaster().getName()) is not None
+
+
+def source(net):
+    """The port or cell pin behind a net, through buffers."""
+    while net is not None:
+        bterms = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if bterms:
+            return bterms[0]
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers or not is_buffer(drivers[0].getInst()):
+            return drivers[0] if drivers else None
+        net = next(iterm for iterm in drivers[0].getInst().getITerms() if iterm.isInputSignal()).getNet()
+    return None
+
+
+def sinks(net):
+    """The cell pins and ports that a net reaches, through buffers."""
+    found, pending = [], [net]
+    while pending:
+        current = pending.pop()
+        found += list(current.getBTerms())
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            if is_buffer(iterm.getInst()):
+                output = next(pin for pin in iterm.getInst().getITerms() if pin.isOutputSignal())
+                if output.getNet() is not None:
+                    pending.append(output.getNet())
+            else:
+                found.append(iterm)
+    return found
+
+
 flops = [inst for inst in block.getInsts() if re.match(r"(DFF|SDF)", inst.getMaster().getName())]
 scan = [inst for inst in flops if inst.getMaster().getName().startswith("SDFH")]
 check(flops and len(scan) == len(flops), f"{len(scan)} of {len(flops)} flops are SDFH")
-scan_enable = block.findBTerm("scan_en").getNet()
-check(all(inst.findITerm("SE").getNet() == scan_enable for inst in scan), "every scan enable on scan_en")
+scan_enable = block.findBTerm("scan_en")
+check(all(source(inst.findITerm("SE").getNet()) == scan_enable for inst in scan), "every scan enable on scan_en")
 
 # Scan chains
-stitched = [bterm for index in range(9) if (bterm := block.findBTerm(f"scan_in[{index}]")).getNet() is not None
-            and any(iterm.getMTerm().getName() == "SI" for iterm in bterm.getNet().getITerms())]
+def scan_loads(net):
+    return [sink for sink in sinks(net) if isinstance(sink, odb.dbITerm) and sink.getMTerm().getName() == "SI"] if net else []
+
+
+stitched = [index for index in range(9) if scan_loads(block.findBTerm(f"scan_in[{index}]").getNet())]
 if not stitched and arguments.unstitched:
     print("note chains are not stitched yet")
 else:
@@ -179,15 +228,15 @@ else:
     for index in range(9):
         net = block.findBTerm(f"scan_in[{index}]").getNet()
         chain = []
-        while net is not None:
-            loads = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"]
+        while True:
+            loads = scan_loads(net)
             if len(loads) != 1 or loads[0].getInst().getName() in seen:
                 break
             inst = loads[0].getInst()
             seen.add(inst.getName())
             chain.append(inst)
             net = inst.findITerm("QN").getNet()
-        ends = net is not None and block.findBTerm(f"scan_out[{index}]") in list(net.getBTerms())
+        ends = net is not None and block.findBTerm(f"scan_out[{index}]") in sinks(net)
         check(chain and ends, f"chain {index}: scan_in[{index}] through {len(chain)} flops to scan_out[{index}]")
     check(len(seen) == len(scan), f"{len(seen)} of {len(scan)} scan flops on a chain")
 
