@@ -21,9 +21,9 @@ cases:
 test-model:
 	python3 -m pytest -q tests
 
-# RTL checks of the sign-off command: lock, design description, bench, mutants
+# RTL checks of the sign-off command: lock, design description, bench, mutants, coverage
 bench:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci_bench
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench
 
 # four-state reset check on the synthesized netlist
 xcheck: $(SYNTH)

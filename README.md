@@ -59,7 +59,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and the ASAP7 platfo
 `$FLOW_HOME/platforms/asap7`, plus Python 3 with numpy and pytest.
 
 The test command is `make ci`. It runs the model tests, the sign-off command's lock,
-design, bench and mutant checks, the flow through global placement and scan stitching
+design, bench, mutant and coverage checks, the flow through global placement and scan stitching
 with its constraint and floorplan checks, `signoff run --early` on the placed database,
 and the four-state reset check on the synthesized netlist. `.ci/run` installs pytest and
 numpy and calls it.
