@@ -59,7 +59,8 @@ test or run that covers it. Bench runs are named as in the verification document
        buffering.
      - moderate
      - The array region is about 55 x 55 um, allowed under the state store.
-     - Placement run record, array density and broadcast path slack
+     - Placement run record (placed slack). Open: the array's own density and its
+       broadcast path slack are not reported yet
    * - 7
      - The cell figure in the limits is twice the planned size, so the size check passes
        a netlist of up to 156,000 cells.
@@ -72,7 +73,7 @@ test or run that covers it. Bench runs are named as in the verification document
        pins only where they happen to overlap.
      - moderate
      - Sparse M7 straps join M6 to M8, with via cut pitches that the kit's rules allow.
-     - Sign-off grid and IR checks on the routed database
+     - Open: sign-off grid and IR checks on the routed database, which is not built yet
    * - 9
      - On the first reset edge the enable flops closed every gate, so registers behind
        them kept their power-up value.
@@ -80,8 +81,8 @@ test or run that covers it. Bench runs are named as in the verification document
      - Every gate enable is forced open while its domain's synchronized reset is
        asserted, and the minimum reset length counts the synchronizer, the enable flop
        and the target flop.
-     - Four-state reset check, bench resets from a random start, gate-level simulation
-       from all ones
+     - Four-state reset check on the synthesized netlist, bench run resets from a random
+       start. Open: gate-level simulation from all ones (sign-off gatesim, not run yet)
    * - 10
      - A core reset after the core raised the acknowledge, but before the configuration
        side saw it, cleared the read-data register while the requester captured it.
