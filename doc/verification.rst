@@ -325,7 +325,7 @@ workload's length.
 Mutants and coverage
 --------------------
 
-``signoff run --only mutants`` at commit e85ef6b caught enough mutants to pass, and
+``signoff run --only mutants`` caught enough mutants to pass, and
 left these survivors, each a known gap of the bench:
 
 * ``score_en_q`` of the score port held at 1. It only keeps the score skid's clock gate
@@ -334,8 +334,10 @@ left these survivors, each a known gap of the bench:
   upper partial products carry there.
 * ``divisor == 0`` with one bit stuck. A zero sum only occurs for a dead hypothesis,
   whose weights never reach a score.
-* ``step_end`` held at 1 in the STEP_CYCLES logic. The bench now reads STEP_CYCLES twice
-  and requires it to hold still, which this mutant breaks. The next mutant run shows
-  whether that catches it.
+* ``step_end`` held at 1 in the STEP_CYCLES logic. The register then reloads from the
+  cycle counter in every cycle, but that counter's clock gate closes when the step
+  ends, so the figure still holds still and differs from the right one by at most a
+  cycle. The bench bounds STEP_CYCLES and reads it twice, and neither shows it. Only an
+  exact expected cycle count would, and the specification gives none.
 
 ``signoff run --only coverage`` passed the 90% line and branch bars with the ten runs.
