@@ -15,38 +15,38 @@ valid and ready are high. Valid must not depend on ready, and a sender keeps val
 data stable until the beat moves. Every ready and valid output of the block comes from a
 flop ANDed with the inactive synchronized reset.
 
-============== ====== ======= =========================================================
-Signal         Dir    Width   Meaning
-============== ====== ======= =========================================================
-``clk``        in     1       Core clock, 943 ps
-``rst_n``      in     1       Core reset, active low, at least 16 ``clk`` cycles
-``frame_valid`` in    1       Frame beat offered
-``frame_ready`` out   1       Frame beat taken
-``frame_data`` in     128     Frame beat
-``weight_valid`` in   1       Weight beat offered
-``weight_ready`` out  1       Weight beat taken
-``weight_data`` in    128     Weight beat
-``token_valid`` in    1       Token word offered
-``token_ready`` out   1       Token word taken
-``token_data`` in     32      Token word
-``score_valid`` out   1       Score word offered
-``score_ready`` in    1       Score word taken
-``score_data`` out    64      Score word
-``clk_cfg``    in     1       Configuration clock, 5 ns, asynchronous to ``clk``
-``rst_cfg_n``  in     1       Configuration reset, active low, at least 4 ``clk_cfg``
-                              cycles
-``cfg_req``    in     1       Register request (four-phase)
-``cfg_we``     in     1       Write when high, read when low
-``cfg_addr``   in     12      Byte address
-``cfg_wdata``  in     32      Write data
-``cfg_ack``    out    1       Register acknowledge (four-phase)
-``cfg_rdata``  out    32      Read data, valid while ``cfg_ack`` is high after a read
-``scan_en``    in     1       Scan shift enable, also the clock gates' test enable
-``scan_mode``  in     1       Test mode: bypasses the reset synchronizers
-``scan_in``    in     9       Chain inputs, eight core chains then the configuration
-                              chain
-``scan_out``   out    9       Chain outputs, same order
-============== ====== ======= =========================================================
+================== ==== ====== =========================================================
+Signal             Dir  Width  Meaning
+================== ==== ====== =========================================================
+``clk``            in   1      Core clock, 943 ps
+``rst_n``          in   1      Core reset, active low, at least 16 ``clk`` cycles
+``frame_valid``    in   1      Frame beat offered
+``frame_ready``    out  1      Frame beat taken
+``frame_data``     in   128    Frame beat
+``weight_valid``   in   1      Weight beat offered
+``weight_ready``   out  1      Weight beat taken
+``weight_data``    in   128    Weight beat
+``token_valid``    in   1      Token word offered
+``token_ready``    out  1      Token word taken
+``token_data``     in   32     Token word
+``score_valid``    out  1      Score word offered
+``score_ready``    in   1      Score word taken
+``score_data``     out  64     Score word
+``clk_cfg``        in   1      Configuration clock, 5 ns, asynchronous to ``clk``
+``rst_cfg_n``      in   1      Configuration reset, active low, at least 4 ``clk_cfg``
+                               cycles
+``cfg_req``        in   1      Register request (four-phase)
+``cfg_we``         in   1      Write when high, read when low
+``cfg_addr``       in   12     Byte address
+``cfg_wdata``      in   32     Write data
+``cfg_ack``        out  1      Register acknowledge (four-phase)
+``cfg_rdata``      out  32     Read data, valid while ``cfg_ack`` is high after a read
+``scan_en``        in   1      Scan shift enable, also the clock gates' test enable
+``scan_mode``      in   1      Test mode: bypasses the reset synchronizers
+``scan_in``        in   9      Chain inputs, eight core chains then the configuration
+                               chain
+``scan_out``       out  9      Chain outputs, same order
+================== ==== ====== =========================================================
 
 In functional use ``scan_en`` and ``scan_mode`` are held low. The ``cfg_*`` signals are
 synchronous to ``clk_cfg``, and all other data ports to ``clk``.

@@ -156,33 +156,44 @@ zero with each utterance.
 Units and pipeline
 ------------------
 
-================================ =====================================================
-Module                           Job
-================================ =====================================================
-``shiprock_are``                 Ports, reset synchronizers, unit instances
-``are_pkg``                      ``ROWS``, sizes, phase codes, register map
-``are_seq``                      Utterance and step control, phase program, address
-                                 generators, operand unpacking and selection, token
-                                 table, score emission, gate and isolation enables
-``are_mac_array``,               ``ROWS`` x 8 lanes, INT8 x INT8 into INT32
-``are_mac_lane``
-``are_drain``                    Accumulator capture and the fixed slot sequence
-``are_requant``                  Multiplier, shift, rounding, saturation; packs the
-                                 INT8 results of QUERY and CONTEXT into state words
-``are_lstm_cell``                Sigmoid, tanh, cell update, hidden output
-``are_normalizer``               Running maximum, exponent pass, sums, reciprocal,
-                                 attention weights
-``are_scorer``                   Online log-sum-exp, target pick, score sums
-``are_frame_store``              Frame port skid, frame writes, bank and byte select
-``are_weight_buffer``            Weight port skid, 512-word FIFO over two macros
-``are_state_store``              Ping-pong macros, read and write arbitration
-``are_regs``, ``are_cfg_bridge`` Register file in the core domain, request and
-                                 acknowledge bridge from the configuration clock
-``are_sram_256x256``,            Wrappers of the kit macros, the ICG cell and the
-``are_sram_256x128``,            synchronizer flops
-``are_clock_gate``, ``are_sync``,
-``are_reset_sync``
-================================ =====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Module
+     - Job
+   * - ``shiprock_are``
+     - Ports, reset synchronizers, unit instances
+   * - ``are_pkg``
+     - ``ROWS``, sizes, phase codes, register map
+   * - ``are_seq``
+     - Utterance and step control, phase program, address generators, operand
+       unpacking and selection, token table, score emission, gate and isolation enables
+   * - ``are_mac_array``, ``are_mac_lane``
+     - ``ROWS`` x 8 lanes, INT8 x INT8 into INT32
+   * - ``are_drain``
+     - Accumulator capture and the fixed slot sequence
+   * - ``are_requant``
+     - Multiplier, shift, rounding and saturation, and the packing of the INT8 results
+       of QUERY and CONTEXT into state words
+   * - ``are_lstm_cell``
+     - Sigmoid, tanh, cell update, hidden output
+   * - ``are_normalizer``
+     - Running maximum, exponent pass, sums, reciprocal, attention weights
+   * - ``are_scorer``
+     - Online log-sum-exp, target pick, score sums
+   * - ``are_frame_store``
+     - Frame port skid, frame writes, bank and byte select
+   * - ``are_weight_buffer``
+     - Weight port skid, 512-word FIFO over two macros
+   * - ``are_state_store``
+     - Ping-pong macros, read and write arbitration
+   * - ``are_regs``, ``are_cfg_bridge``
+     - Register file in the core domain, request and acknowledge bridge from the
+       configuration clock
+   * - ``are_sram_256x256``, ``are_sram_256x128``, ``are_clock_gate``, ``are_sync``,
+       ``are_reset_sync``
+     - Wrappers of the kit macros, the ICG cell and the synchronizer flops
 
 ``ROWS`` is 4. The reference model and the stream layout are defined for 3, 4 and 5
 rows, so the choice can move after synthesis without a change of format.
@@ -357,12 +368,12 @@ FIFO stays full and the port is back-pressured.
 Clocks and resets
 -----------------
 
-========== ========= ================== ===========
-Clock      Port      func               shift
-========== ========= ================== ===========
-Core       ``clk``   0.943 ns           10 ns
-Config     ``clk_cfg`` 5.0 ns, async    10 ns
-========== ========= ================== ===========
+============== =========== ============================ ===========
+Clock          Port        func                         shift
+============== =========== ============================ ===========
+Core           ``clk``     0.943 ns                     10 ns
+Configuration  ``clk_cfg`` 5.0 ns, asynchronous to clk  10 ns
+============== =========== ============================ ===========
 
 Only ``are_cfg_bridge`` spans both clocks. Each domain has its own active-low reset pin
 (``rst_n``, ``rst_cfg_n``), sampled by a two-flop synchronizer in its domain. Every flop

@@ -7,8 +7,9 @@ to 256 encoder frames, vocabulary projection of up to 4,096 entries) on a 4 x 8 
 INT8 multiply-accumulate lanes. It is one flat ASAP7 block with eight SRAM macros, built
 for 943 ps at SS (0.63 V, 100 C) with two-level clock gating and operand isolation.
 
-**Status: not signed off.** The design is placed at full size; routing, the hand-off
-views and the full sign-off run are not done yet. The table below says what is measured
+**Status: not signed off.** The design is placed at full size. A first clock-tree trial
+failed (runs/first-cts-attempt.rst), and routing, the hand-off views and the full
+sign-off run are not done yet. The table below says what is measured
 and where each figure comes from.
 
 ![Placement](runs/placement.png)
