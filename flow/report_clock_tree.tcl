@@ -1,0 +1,83 @@
+# Insertion delay and skew of each clock at SS, on a database with a built tree
+# Slow corner alone, propagated clocks
+set ::env(FLOW_CORNERS) slow
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/load.tcl
+estimate_parasitics -placement
+
+# Clock pins of registers and macros
+# Arrivals are the late rising-edge arrivals at each clock pin, derates
+# included. A pin without a clock or without an arrival stops the report.
+set macro_masters $::env(MACRO_MASTERS)
+foreach clock [all_clocks] {
+  set name [get_property $clock name]
+  if {![get_property $clock is_propagated]} {
+    utl::error FLOW 40 "clock $name is not propagated"
+  }
+  set arrivals($name,registers) {}
+  set arrivals($name,macros) {}
+}
+
+set missing {}
+foreach pin [all_registers -clock_pins] {
+  set clocks [get_property $pin clocks]
+  set arrival [get_property $pin arrival_max_rise]
+  if {[llength $clocks] != 1 || ![string is double -strict $arrival] || abs($arrival) > 1e9} {
+    lappend missing [get_full_name $pin]
+    continue
+  }
+  set kind [expr {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters ? "macros" : "registers"}]
+  lappend arrivals([get_property [lindex $clocks 0] name],$kind) [list $arrival [get_full_name $pin]]
+}
+
+# Report
+set report [open $::env(REPORT) w]
+puts $report "Clock tree of [file tail $::env(STAGE_INPUT)] at SS, functional mode, placement-estimated parasitics"
+puts $report "Late rising arrivals at the clock pins (ps), skew is the latest minus the earliest\n"
+puts $report [format "%-8s %-10s %6s %9s %9s %9s %9s" clock sinks count min mean max skew]
+set extremes {}
+foreach clock [all_clocks] {
+  set name [get_property $clock name]
+  foreach kind {registers macros all} {
+    if {$kind eq "all"} {
+      set pins [concat $arrivals($name,registers) $arrivals($name,macros)]
+    } else {
+      set pins $arrivals($name,$kind)
+    }
+    if {![llength $pins]} {
+      puts $report [format "%-8s %-10s %6d" $name $kind 0]
+      continue
+    }
+    set sorted [lsort -real -index 0 $pins]
+    set earliest [lindex $sorted 0]
+    set latest [lindex $sorted end]
+    set sum 0.0
+    foreach entry $pins {
+      set sum [expr {$sum + [lindex $entry 0]}]
+    }
+    puts $report [format "%-8s %-10s %6d %9.1f %9.1f %9.1f %9.1f" $name $kind [llength $pins] \
+      [lindex $earliest 0] [expr {$sum / [llength $pins]}] [lindex $latest 0] \
+      [expr {[lindex $latest 0] - [lindex $earliest 0]}]]
+    if {$kind eq "all"} {
+      lappend extremes [format "%-8s earliest %8.1f %s" $name {*}$earliest] [format "%-8s latest   %8.1f %s" $name {*}$latest]
+    }
+  }
+}
+puts $report ""
+puts $report [join $extremes "\n"]
+puts $report [format "\n%d register and macro clock pins without a propagated arrival" [llength $missing]]
+foreach pin [lrange $missing 0 9] {
+  puts $report "  $pin"
+}
+close $report
+
+# Skew between launch and capture as the timer sees it, with reconvergence credit
+report_clock_skew -setup -digits 1 >> $::env(REPORT)
+report_clock_skew -hold -digits 1 >> $::env(REPORT)
+
+set file [open $::env(REPORT)]
+puts [read $file]
+close $file
+if {[llength $missing]} {
+  utl::error FLOW 41 "[llength $missing] register clock pins have no propagated arrival, see $::env(REPORT)"
+}
