@@ -10,7 +10,7 @@ SIGNOFF := signoff run $(CONFIG) -j 8
 PLACED  := build/flow/8_scan_stitch.odb
 SYNTH   := build/flow/1_synth.v
 
-.PHONY: ci cases test-model bench xcheck place floorplan-check early signoff views clean
+.PHONY: ci cases test-model bench xcheck place floorplan-check early signoff views clean scan-shift scan-shift-bad own
 
 ci: test-model bench place floorplan-check early xcheck
 
@@ -44,10 +44,30 @@ floorplan-check:
 early: place
 	$(SIGNOFF) --early $(PLACED) --out build/signoff/ci_early
 
-# full rebuild to GDS and every check
+# scan shift simulation through every chain of the routed netlist
+NETLIST ?= build/flow/final.v
+CHAINS  ?= build/flow/scan_chains_ordered.txt
+SCAN_SHIFT := python3 tests/scan/scan_shift.py
+
+scan-shift: $(NETLIST) $(CHAINS)
+	$(SCAN_SHIFT) --work build/scan/shift $(NETLIST) $(CHAINS)
+
+# the shift check must fail on a chain that is cut in a copy of the netlist
+scan-shift-bad: $(NETLIST) $(CHAINS)
+	mkdir -p build/scan
+	! $(SCAN_SHIFT) --work build/scan/shift_bad --cut tests/cases/scan_cut_chain.txt $(NETLIST) $(CHAINS) \
+	  > build/scan/shift_bad.log 2>&1
+	grep -q '^scan_in\[3\] .* FAIL' build/scan/shift_bad.log
+	grep -q "SCAN FAIL" build/scan/shift_bad.log
+
+# the project's own checks on the routed design
+own: scan-shift scan-shift-bad xcheck
+	$(FLOW) check_targets test_targets_check clock_tree_report test_clock_tree_report
+
+# full rebuild to GDS, the hand-off views, every sign-off check and the own checks
 signoff:
-	$(FLOW) all
-	$(SIGNOFF)
+	$(FLOW) all views
+	status=0; $(SIGNOFF) || status=$$?; $(MAKE) -k own || status=1; exit $$status
 
 clean:
 	rm -rf build/*

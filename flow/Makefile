@@ -1,9 +1,10 @@
-# Back end of shiprock_are, from RTL to detailed placement
+# Back end of shiprock_are, from RTL to GDS
 # Run from the repository root (make -f flow/Makefile TARGET) or from flow/.
 
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ROOT     := $(abspath $(FLOW_DIR)/..)
 include $(FLOW_DIR)/settings.mk
+include $(FLOW_DIR)/backend.mk
 
 SHELL        := /bin/bash
 .SHELLFLAGS  := -o pipefail -ec
@@ -32,9 +33,11 @@ LOG       = $(BUILD_DIR)/logs
 STAGE_ENV = STAGE_INPUT=$< STAGE_OUTPUT=$@
 
 .PHONY: all synth floorplan macros pins pdn scan global_place stitch detail_place \
+        cts scan_order hold global_route detail_route finish gds views \
+        check_targets test_targets_check clock_tree_report test_clock_tree_report \
         timing ci check_constraints check_floorplan check_placed test_floorplan_check pin_list run_script clean_flow
 
-all: detail_place timing check_placed
+all: gds timing check_placed
 synth:        $(BUILD_DIR)/1_synth.v
 floorplan:    $(BUILD_DIR)/2_floorplan.odb
 macros:       $(BUILD_DIR)/3_macros.odb
@@ -44,6 +47,13 @@ scan:         $(BUILD_DIR)/6_scan_swap.odb
 global_place: $(BUILD_DIR)/7_global_place.odb
 stitch:       $(BUILD_DIR)/8_scan_stitch.odb
 detail_place: $(BUILD_DIR)/9_detail_place.odb
+cts:          $(BUILD_DIR)/10_cts.odb
+scan_order:   $(BUILD_DIR)/11_scan_order.odb
+hold:         $(BUILD_DIR)/12_hold.odb
+global_route: $(BUILD_DIR)/13_global_route.odb
+detail_route: $(BUILD_DIR)/14_detail_route.odb
+finish:       $(BUILD_DIR)/final.odb
+gds:          $(BUILD_DIR)/final.gds
 
 $(LOG):
 	mkdir -p $@
@@ -89,6 +99,82 @@ $(BUILD_DIR)/8_scan_stitch.odb: $(BUILD_DIR)/7_global_place.odb $(FLOW_DIR)/scan
 # Port buffers, repair with ideal clocks and detailed placement
 $(BUILD_DIR)/9_detail_place.odb: $(BUILD_DIR)/8_scan_stitch.odb $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/load.tcl $(FUNC_SDC) | $(LOG)
 	$(STAGE_ENV) $(OPENROAD) $(FLOW_DIR)/detail_place.tcl 2>&1 | tee $(LOG)/9_detail_place.log
+
+# From the clock tree on, both corners are loaded, the port budgets follow the
+# tree and the shift paths are timed too.
+POST_CTS_ENV = FLOW_CORNERS="slow fast" SCAN_EN_FREE=1
+ROUTED_ENV   = $(POST_CTS_ENV) CLOCK_TREE_BUILT=1
+
+# Clock tree and repair
+$(BUILD_DIR)/10_cts.odb: $(BUILD_DIR)/9_detail_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/load.tcl $(FUNC_SDC) | $(LOG)
+	$(STAGE_ENV) $(POST_CTS_ENV) $(OPENROAD) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(LOG)/10_cts.log
+
+# Scan chains in clock leaf order
+$(BUILD_DIR)/11_scan_order.odb: $(BUILD_DIR)/10_cts.odb $(FLOW_DIR)/scan_order.py | $(LOG)
+	$(ODB_PY) $(FLOW_DIR)/scan_order.py $< $(BUILD_DIR)/scan_chains.txt $@ $(BUILD_DIR)/scan_chains_ordered.txt 2>&1 | tee $(LOG)/11_scan_order.log
+
+# Hold repair
+$(BUILD_DIR)/12_hold.odb: $(BUILD_DIR)/11_scan_order.odb $(FLOW_DIR)/hold.tcl $(FLOW_DIR)/load.tcl $(FUNC_SDC) | $(LOG)
+	$(STAGE_ENV) $(ROUTED_ENV) $(OPENROAD) $(FLOW_DIR)/hold.tcl 2>&1 | tee $(LOG)/12_hold.log
+
+# Global route, repair and antennas
+$(BUILD_DIR)/13_global_route.odb: $(BUILD_DIR)/12_hold.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/load.tcl $(FUNC_SDC) | $(LOG)
+	mkdir -p $(BUILD_DIR)/reports
+	$(STAGE_ENV) $(ROUTED_ENV) $(OPENROAD) $(FLOW_DIR)/global_route.tcl 2>&1 | tee $(LOG)/13_global_route.log
+
+# Detailed route
+$(BUILD_DIR)/14_detail_route.odb: $(BUILD_DIR)/13_global_route.odb $(FLOW_DIR)/detail_route.tcl | $(LOG)
+	$(STAGE_ENV) $(ROUTED_ENV) $(OPENROAD) $(FLOW_DIR)/detail_route.tcl 2>&1 | tee $(LOG)/14_detail_route.log
+
+# Fill and the final database, DEF and netlist
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/14_detail_route.odb $(FLOW_DIR)/finish.tcl | $(LOG)
+	$(STAGE_ENV) $(ROUTED_ENV) $(OPENROAD) $(FLOW_DIR)/finish.tcl 2>&1 | tee $(LOG)/15_finish.log
+
+# GDS
+# The KLayout technology file finds its LEFs from the DEF's folder, so a run-time
+# copy with absolute paths is written next to the DEF. The memories have no
+# layout in the kit, so their cells stay empty.
+$(BUILD_DIR)/klayout.lyt: $(FLOW_DIR)/settings.mk
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --reference-dir $(BUILD_DIR)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(BUILD_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(BUILD_DIR)/final.def \
+	  -rd in_files="$(SC_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG)/16_gds.log
+
+# Hand-off views: SPEF and Liberty at SS and FF, LEF, netlist and SDC
+views: $(BUILD_DIR)/views/$(DESIGN_TOP)_slow.lib $(BUILD_DIR)/views/$(DESIGN_TOP)_fast.lib
+
+$(BUILD_DIR)/views/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/final.odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/load.tcl $(FUNC_SDC) | $(LOG)
+	STAGE_INPUT=$< FLOW_CORNERS=$* CLOCK_TREE_BUILT=1 $(OPENROAD) $(FLOW_DIR)/views.tcl 2>&1 | tee $(LOG)/17_views_$*.log
+
+# Own targets: clock gating, SLVT share and outline
+TARGETS_DB ?= $(BUILD_DIR)/final.odb
+check_targets: $(TARGETS_DB) $(FLOW_DIR)/check_targets.py | $(LOG)
+	$(ODB_PY) $(FLOW_DIR)/check_targets.py $< 2>&1 | tee $(LOG)/check_targets.log
+
+# The target check must reject limits that the design cannot meet
+TIGHT_LIMITS := $(ROOT)/tests/cases/targets_tight_limits.toml
+test_targets_check: $(TARGETS_DB) $(FLOW_DIR)/check_targets.py $(TIGHT_LIMITS) | $(LOG)
+	! $(ODB_PY) $(FLOW_DIR)/check_targets.py --tighten $(TIGHT_LIMITS) $< > $(LOG)/check_targets_tight.log 2>&1
+	grep -E "^SLVT share .*FAIL$$" $(LOG)/check_targets_tight.log
+	grep -E "^registers behind a clock gate .*FAIL$$" $(LOG)/check_targets_tight.log
+	grep -q "TARGETS FAIL" $(LOG)/check_targets_tight.log
+
+# Insertion delay and skew
+CTS_DB ?= $(BUILD_DIR)/final.odb
+clock_tree_report: $(CTS_DB) $(FLOW_DIR)/report_clock_tree.tcl $(FLOW_DIR)/load.tcl $(FUNC_SDC) | $(LOG)
+	STAGE_INPUT=$< REPORT=$(BUILD_DIR)/clock_tree.rpt $(OPENROAD) $(FLOW_DIR)/report_clock_tree.tcl 2>&1 | tee $(LOG)/clock_tree.log
+
+# The clock report must stop when a register clock pin has no arrival
+STOPPED_CLOCK := $(ROOT)/tests/cases/clock_tree_stopped_clock.sdc
+test_clock_tree_report: $(CTS_DB) $(FLOW_DIR)/report_clock_tree.tcl $(STOPPED_CLOCK) | $(LOG)
+	mkdir -p $(BUILD_DIR)/cases
+	! STAGE_INPUT=$< FUNC_SDC=$(STOPPED_CLOCK) REPORT=$(BUILD_DIR)/cases/stopped_clock.rpt $(OPENROAD) $(FLOW_DIR)/report_clock_tree.tcl \
+	  > $(LOG)/case_stopped_clock.log 2>&1
+	grep -A1 "^1 register and macro clock pins without a propagated arrival" $(BUILD_DIR)/cases/stopped_clock.rpt
+	grep -q "no propagated arrival" $(LOG)/case_stopped_clock.log
 
 # Placed timing at SS
 timing: $(BUILD_DIR)/9_detail_place.odb

@@ -1,9 +1,23 @@
 # Session setup shared by the OpenROAD stages
 read_db $::env(STAGE_INPUT)
 
-# Slow corner and parasitics
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty $lib
+# Corners and parasitics
+# Placement times the slow corner alone. From the clock tree on, the fast
+# corner is loaded too, so that hold is repaired where it is tightest. The
+# memories have one typical view, which serves every corner.
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow"}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set libs [expr {$corner eq "fast" ? $::env(FAST_LIBS) : $::env(SLOW_LIBS)}]
+  foreach lib [concat $libs $::env(MACRO_LIBS)] {
+    if {[llength $corners] > 1} {
+      read_liberty -corner $corner $lib
+    } else {
+      read_liberty $lib
+    }
+  }
 }
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -12,6 +26,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 # Constraints of the main mode
 read_sdc $::env(FUNC_SDC)
+
+# Shift paths in the functional session
+# From the clock tree on, scan_en is released from its case analysis, so that
+# the scan inputs of every flop and the test enables of the clock gates are
+# timed and repaired for hold here too. Sign-off times the shift mode on its own.
+if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)} {
+  unset_case_analysis [get_ports scan_en]
+}
 
 # Supplies
 # Every cell, new buffers too, must have both supply pins on their nets. Cells

@@ -1,0 +1,29 @@
+# Flow settings for shiprock_are from the clock tree on, by stage
+
+# Clock tree
+export CTS_WIRE_LAYER      = M5
+export CTS_ROOT_BUFFER     = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS         = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE    = 20
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_FLAGS           = -balance_levels -no_insertion_delay -dont_use_dummy_load
+# A leaf buffer of the memories' clocks lands between macros, further from a
+# free site than the default search reaches.
+export CTS_MAX_DISPLACEMENT = 1000 400
+export SETUP_MARGIN        = 0
+export HOLD_MARGIN         = 10
+export HOLD_BUFFER_PERCENT = 5
+
+# Global route
+export GRT_ADJUST_M2    = 0.5
+export GRT_ADJUST_M3    = 0.35
+export GRT_ADJUST_UPPER = 0.2
+
+# Detailed route
+export DRT_END_ITER = 64
+
+# Fill and GDS
+# Fill goes in after detailed routing, so it holds no decap cells, whose M1
+# shapes could break spacing to the routed wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+export SC_GDS     = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)

@@ -1,0 +1,29 @@
+# Hold repair at both corners after the chains follow the clock leaves
+source $::env(FLOW_DIR)/load.tcl
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+estimate_parasitics -placement
+report_worst_slack -min
+report_tns -min
+
+# Repair
+# The buffer budget stops repair with an error once it is spent, and the
+# endpoints left over are reported below instead.
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
+  utl::warn FLOW 50 "hold repair stopped: $message"
+}
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+report_checks -path_delay min -group_path_count 10 -format summary
+
+check_supplies
+report_design_area
+write_db $::env(STAGE_OUTPUT)
