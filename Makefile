@@ -10,7 +10,7 @@ SIGNOFF := signoff run $(CONFIG) -j 8
 PLACED  := build/flow/8_scan_stitch.odb
 SYNTH   := build/flow/1_synth.v
 
-.PHONY: ci cases test-model bench xcheck place floorplan-check early signoff views clean scan-shift scan-shift-bad own
+.PHONY: ci cases test-model bench xcheck place floorplan-check early signoff views clean scan-shift scan-shift-bad own power power-bad
 
 ci: test-model bench place floorplan-check early xcheck
 
@@ -60,8 +60,22 @@ scan-shift-bad: $(NETLIST) $(CHAINS)
 	grep -q '^scan_in\[3\] .* FAIL' build/scan/shift_bad.log
 	grep -q "SCAN FAIL" build/scan/shift_bad.log
 
+# standard-cell power of the full-load, partial-load and idle runs on the routed netlist
+POWER_NETLIST ?= build/flow/final.v
+POWER_SPEF    ?= build/flow/views/shiprock_are_slow.spef
+RUN_POWER     := python3 tests/power/run_power.py --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) --work build/power
+
+power: $(POWER_NETLIST) $(POWER_SPEF)
+	$(RUN_POWER)
+
+# the power check must fail when the full-load run stands in for idle
+power-bad: $(POWER_NETLIST) $(POWER_SPEF)
+	mkdir -p build/power
+	! $(RUN_POWER) --runs tests/cases/power_idle_as_full.txt --summary build/power/summary_bad.json > build/power/bad.log 2>&1
+	grep -q "idle / full .*FAIL" build/power/bad.log
+
 # the project's own checks on the routed design
-own: scan-shift scan-shift-bad xcheck
+own: scan-shift scan-shift-bad xcheck power power-bad
 	$(FLOW) check_targets test_targets_check clock_tree_report test_clock_tree_report
 
 # full rebuild to GDS, the hand-off views, every sign-off check and the own checks
