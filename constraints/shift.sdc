@@ -77,14 +77,15 @@ set_output_delay {*}$config -max 2250 [get_ports {cfg_ack cfg_rdata[*]}]
 set_output_delay {*}$config -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
 
 # Reset pins
-# rst_n and rst_cfg_n are asynchronous. With scan_mode high they pass the
-# synchronizers and reach the flops' reset logic, so they keep a bound of one
-# core period instead of a clocked check, and no hold check. The zero input
-# delays only give OpenSTA a start for the bound.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$config 0 [get_ports rst_cfg_n]
-set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n rst_cfg_n}]
-set_false_path -hold -from [get_ports {rst_n rst_cfg_n}]
+# With scan_mode high the synchronizers are bypassed and the tester drives both
+# resets in step with the test clocks, so each is timed as a clocked input of
+# its domain with the budget of the data ports, hold included. The bound of one
+# core period that the functional mode gives them does not fit a reset tree
+# that reaches every flop.
+set_input_delay {*}$core -max 377 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$config -max 377 [get_ports rst_cfg_n]
+set_input_delay {*}$config -min 0 [get_ports rst_cfg_n]
 
 # Configuration bridge crossings
 # The two clocks stay asynchronous in shift. Chains never cross between them,

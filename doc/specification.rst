@@ -435,7 +435,10 @@ Test
 Every flop is a scan flop, on eight core chains and one configuration chain, swapped
 and stitched by the flow's own OpenDB script. No chain ends on a synchronizer's first
 stage. ``scan_in`` and ``scan_out`` exist in the RTL, with ``scan_out`` tied low until
-the chains are stitched. In shift mode both clocks run at 10 ns.
+the chains are stitched. Once the clock tree is built, the flow reorders each chain leaf
+by leaf of the tree, keeping its flops, its ports and its last flop, so that neighbours
+on a chain share a clock arrival. In shift mode both clocks run at 10 ns, and the tester
+drives both resets in step with them, since ``scan_mode`` bypasses the synchronizers.
 
 Floorplan
 ---------

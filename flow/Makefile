@@ -33,8 +33,8 @@ LOG       = $(BUILD_DIR)/logs
 STAGE_ENV = STAGE_INPUT=$< STAGE_OUTPUT=$@
 
 .PHONY: all synth floorplan macros pins pdn scan global_place stitch detail_place \
-        cts scan_order hold global_route detail_route finish gds views \
-        check_targets test_targets_check clock_tree_report test_clock_tree_report \
+        cts scan_order hold global_route detail_route eco finish gds views \
+        check_targets test_targets_check clock_tree_report test_clock_tree_report pictures \
         timing ci check_constraints check_floorplan check_placed test_floorplan_check pin_list run_script clean_flow
 
 all: gds timing check_placed
@@ -52,6 +52,7 @@ scan_order:   $(BUILD_DIR)/11_scan_order.odb
 hold:         $(BUILD_DIR)/12_hold.odb
 global_route: $(BUILD_DIR)/13_global_route.odb
 detail_route: $(BUILD_DIR)/14_detail_route.odb
+eco:          $(BUILD_DIR)/15_eco.odb
 finish:       $(BUILD_DIR)/final.odb
 gds:          $(BUILD_DIR)/final.gds
 
@@ -126,9 +127,13 @@ $(BUILD_DIR)/13_global_route.odb: $(BUILD_DIR)/12_hold.odb $(FLOW_DIR)/global_ro
 $(BUILD_DIR)/14_detail_route.odb: $(BUILD_DIR)/13_global_route.odb $(FLOW_DIR)/detail_route.tcl | $(LOG)
 	$(STAGE_ENV) $(ROUTED_ENV) $(OPENROAD) $(FLOW_DIR)/detail_route.tcl 2>&1 | tee $(LOG)/14_detail_route.log
 
+# Timing ECO with extracted parasitics
+$(BUILD_DIR)/15_eco.odb: $(BUILD_DIR)/14_detail_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/load.tcl $(FUNC_SDC) | $(LOG)
+	$(STAGE_ENV) $(ROUTED_ENV) $(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(LOG)/15_eco.log
+
 # Fill and the final database, DEF and netlist
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/14_detail_route.odb $(FLOW_DIR)/finish.tcl | $(LOG)
-	$(STAGE_ENV) $(ROUTED_ENV) $(OPENROAD) $(FLOW_DIR)/finish.tcl 2>&1 | tee $(LOG)/15_finish.log
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/15_eco.odb $(FLOW_DIR)/finish.tcl | $(LOG)
+	$(STAGE_ENV) $(ROUTED_ENV) $(OPENROAD) $(FLOW_DIR)/finish.tcl 2>&1 | tee $(LOG)/16_finish.log
 
 # GDS
 # The KLayout technology file finds its LEFs from the DEF's folder, so a run-time
@@ -141,13 +146,18 @@ $(BUILD_DIR)/klayout.lyt: $(FLOW_DIR)/settings.mk
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(BUILD_DIR)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(BUILD_DIR)/final.def \
 	  -rd in_files="$(SC_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt \
-	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG)/16_gds.log
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG)/17_gds.log
+
+# Pictures for the run records
+pictures: $(BUILD_DIR)/final.gds $(BUILD_DIR)/13_global_route.odb
+	$(PYTHON_EXE) $(FLOW_DIR)/draw_gds.py $(BUILD_DIR)/final.gds $(PLATFORM_DIR)/KLayout/asap7.lyp $(ROOT)/runs/layout.png
+	$(ODB_PY) $(FLOW_DIR)/draw_layout.py $(BUILD_DIR)/13_global_route.odb $(ROOT)/runs/congestion.png --congestion
 
 # Hand-off views: SPEF and Liberty at SS and FF, LEF, netlist and SDC
 views: $(BUILD_DIR)/views/$(DESIGN_TOP)_slow.lib $(BUILD_DIR)/views/$(DESIGN_TOP)_fast.lib
 
 $(BUILD_DIR)/views/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/final.odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/load.tcl $(FUNC_SDC) | $(LOG)
-	STAGE_INPUT=$< FLOW_CORNERS=$* CLOCK_TREE_BUILT=1 $(OPENROAD) $(FLOW_DIR)/views.tcl 2>&1 | tee $(LOG)/17_views_$*.log
+	STAGE_INPUT=$< FLOW_CORNERS=$* CLOCK_TREE_BUILT=1 $(OPENROAD) $(FLOW_DIR)/views.tcl 2>&1 | tee $(LOG)/18_views_$*.log
 
 # Own targets: clock gating, SLVT share and outline
 TARGETS_DB ?= $(BUILD_DIR)/final.odb

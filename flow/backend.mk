@@ -22,8 +22,14 @@ export GRT_ADJUST_UPPER = 0.2
 # Detailed route
 export DRT_END_ITER = 64
 
+# Timing ECO on the routed database
+export ECO_SLEW_MARGIN  = 10
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN  = 5
+
 # Fill and GDS
 # Fill goes in after detailed routing, so it holds no decap cells, whose M1
-# shapes could break spacing to the routed wires.
-export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+# shapes could break spacing to the routed wires. Each threshold flavour has
+# its own implant, so each gets fillers of its own kind.
+export FILL_CELLS = $(foreach tag,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(tag) FILLER_ASAP7_75t_$(tag))
 export SC_GDS     = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)

@@ -1,4 +1,5 @@
-# Placement picture: cell density, macros, pins
+# Placement picture (cell density) or congestion picture (global route guides), with macros and pins
+# usage: draw_layout.py DB PNG [--congestion]
 import struct
 import sys
 import zlib
@@ -8,37 +9,77 @@ import odb
 
 SCALE = 3
 
+# Capacity left to signals after the global router's layer adjustments
+ADJUSTMENT = {"M2": 0.5, "M3": 0.35, "M4": 0.2, "M5": 0.2, "M6": 0.2, "M7": 0.2}
+
 database = odb.dbDatabase.create()
 odb.read_db(database, sys.argv[1])
+congestion = "--congestion" in sys.argv[3:]
 block = database.getChip().getBlock()
 unit = block.getDbUnitsPerMicron()
 die = block.getDieArea()
 width = int(die.dx() / unit * SCALE) + 1
 height = int(die.dy() / unit * SCALE) + 1
 
-# cell area per pixel
-density = np.zeros((height, width))
-macros = []
-for inst in block.getInsts():
-    master = inst.getMaster()
-    box = inst.getBBox()
-    if master.isBlock():
-        macros.append(box)
-        continue
-    x = int(((box.xMin() + box.xMax()) // 2 - die.xMin()) / unit * SCALE)
-    y = int(((box.yMin() + box.yMax()) // 2 - die.yMin()) / unit * SCALE)
-    density[min(y, height - 1), min(x, width - 1)] += (box.xMax() - box.xMin()) * (box.yMax() - box.yMin()) / unit / unit
 
-pixel_area = 1.0 / SCALE / SCALE
-level = np.clip(density / pixel_area, 0.0, 1.0)
-kernel = np.ones(3) / 3
-level = np.apply_along_axis(lambda row: np.convolve(row, kernel, mode="same"), 1, level)
-level = np.apply_along_axis(lambda col: np.convolve(col, kernel, mode="same"), 0, level)
+def pixel(x, y):
+    return (min(int((y - die.yMin()) / unit * SCALE), height - 1), min(int((x - die.xMin()) / unit * SCALE), width - 1))
 
-image = np.full((height, width, 3), 255, dtype=np.uint8)
-image[..., 0] = (255 - 200 * level).astype(np.uint8)
-image[..., 1] = (255 - 140 * level).astype(np.uint8)
-image[..., 2] = (255 - 40 * level).astype(np.uint8)
+
+macros = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+if congestion:
+    # Wires per gcell and layer, read from the guides, over the tracks that the
+    # router may use there, shown as the worst layer of each gcell
+    tech = database.getTech()
+    grid = block.getGCellGrid()
+    xs = list(grid.getGridX()) + [die.xMax()]
+    ys = list(grid.getGridY()) + [die.yMax()]
+    usage = {name: np.zeros((len(ys) - 1, len(xs) - 1)) for name in ADJUSTMENT}
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        for guide in net.getGuides():
+            layer = guide.getLayer().getName()
+            if layer not in usage:
+                continue
+            box = guide.getBox()
+            column = np.searchsorted(xs, [box.xMin(), box.xMax() - 1], side="right") - 1
+            row = np.searchsorted(ys, [box.yMin(), box.yMax() - 1], side="right") - 1
+            # A guide one gcell long holds only a via or a pin's access, and no track
+            across = column[1] > column[0] if guide.getLayer().getDirection() == "HORIZONTAL" else row[1] > row[0]
+            if across:
+                usage[layer][row[0]:row[1] + 1, column[0]:column[1] + 1] += 1
+    worst = np.zeros((len(ys) - 1, len(xs) - 1))
+    for name, count in usage.items():
+        layer = tech.findLayer(name)
+        tracks = (xs[1] - xs[0]) / layer.getPitch() * (1.0 - ADJUSTMENT[name])
+        worst = np.maximum(worst, count / tracks)
+    print(f"worst gcell use {worst.max():.2f} of its tracks, {np.mean(worst > 0.8) * 100:.2f}% of gcells above 0.8")
+    rows = np.clip(((np.array(ys[:-1]) - die.yMin()) / unit * SCALE).astype(int), 0, height - 1)
+    columns = np.clip(((np.array(xs[:-1]) - die.xMin()) / unit * SCALE).astype(int), 0, width - 1)
+    # white at no use, yellow at half the tracks, red at all of them, dark red beyond
+    use = worst[np.searchsorted(rows, np.arange(height), side="right") - 1][:, np.searchsorted(columns, np.arange(width), side="right") - 1]
+    image = np.full((height, width, 3), 255, dtype=np.uint8)
+    image[..., 0] = (255 - 110 * np.clip(use - 1.0, 0.0, 1.0)).astype(np.uint8)
+    image[..., 1] = (255 - 255 * np.clip(use, 0.0, 1.0)).astype(np.uint8)
+    image[..., 2] = (255 - 255 * np.clip(2.0 * use, 0.0, 1.0)).astype(np.uint8)
+else:
+    # cell area per pixel
+    density = np.zeros((height, width))
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            continue
+        box = inst.getBBox()
+        density[pixel((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)] += box.dx() * box.dy() / unit / unit
+    pixel_area = 1.0 / SCALE / SCALE
+    level = np.clip(density / pixel_area, 0.0, 1.0)
+    kernel = np.ones(3) / 3
+    level = np.apply_along_axis(lambda row: np.convolve(row, kernel, mode="same"), 1, level)
+    level = np.apply_along_axis(lambda col: np.convolve(col, kernel, mode="same"), 0, level)
+    image = np.full((height, width, 3), 255, dtype=np.uint8)
+    image[..., 0] = (255 - 200 * level).astype(np.uint8)
+    image[..., 1] = (255 - 140 * level).astype(np.uint8)
+    image[..., 2] = (255 - 40 * level).astype(np.uint8)
 
 # core outline
 core = block.getCoreArea()

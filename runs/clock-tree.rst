@@ -2,7 +2,7 @@ Clock tree and hold
 ===================
 
 The clock-tree stage (``flow/cts.tcl``) ran on the detail-placed database of this
-session's placement, at 8 threads with both corners loaded. Three trees were built from
+session's placement, at 8 threads with both corners loaded. Four trees were built from
 the same placement. Figures are at SS with placement-estimated parasitics, before any
 repair unless stated.
 
@@ -37,6 +37,13 @@ Setup WNS before repair        -321.0 ps          -164.6 ps
 Failing setup endpoints        1,785              284
 Setup WNS after setup repair   not run            -9.0 ps
 ============================== ================== ====================
+
+A third tree gave the 283 ungated core flops (and the 47 ungated configuration flops)
+a buffer of their own ahead of the tree, so that they would hang one level down like
+the gated flops. It made things worse (setup -264.7 ps, TNS -273.8 ns before repair):
+the reset synchronizer's output is one of those flops, and it reaches every gate
+enable, since reset forces the gates open. The flops that drive gate enables must stay
+at the gates' level, so this variant was dropped.
 
 The worst path left was again a clock-gate enable
 (``u_weight_buffer.u_cg_head.u_icg/ENA``): the gates sit at the level of the ungated
