@@ -73,7 +73,8 @@ test or run that covers it. Bench runs are named as in the verification document
        pins only where they happen to overlap.
      - moderate
      - Sparse M7 straps join M6 to M8, with via cut pitches that the kit's rules allow.
-     - Open: sign-off grid and IR checks on the routed database, which is not built yet
+     - Sign-off grid and IR checks of run full-pass: the grid is in one piece and the
+       static drop is 1.87% over the M9 pins
    * - 9
      - On the first reset edge the enable flops closed every gate, so registers behind
        them kept their power-up value.
@@ -82,7 +83,8 @@ test or run that covers it. Bench runs are named as in the verification document
        asserted, and the minimum reset length counts the synchronizer, the enable flop
        and the target flop.
      - Four-state reset check on the synthesized netlist, bench run resets from a random
-       start. Open: gate-level simulation from all ones (sign-off gatesim, not run yet)
+       start, and sign-off gatesim of run full-pass from three random starts and from all
+       ones, on the synthesized and the routed netlist
    * - 10
      - A core reset after the core raised the acknowledge, but before the configuration
        side saw it, cleared the read-data register while the requester captured it.

@@ -341,3 +341,34 @@ left these survivors, each a known gap of the bench:
   exact expected cycle count would, and the specification gives none.
 
 ``signoff run --only coverage`` passed the 90% line and branch bars with the ten runs.
+In run full-pass the figures were 99.7% of lines, 98.0% of branches, and 86.7% of the
+mutants (100% in control logic).
+
+Netlist checks
+--------------
+
+Three checks of the project's own run on the gate-level netlist. Each has a committed
+bad input on which it must fail, and ``make own`` runs both.
+
+================================= ================================ ==============================================
+Check                             What it does                     Bad input
+================================= ================================ ==============================================
+``tests/xcheck``                  Four-state Icarus run of the     ``tests/cases/xcheck_bad_top.v``, a top whose
+                                  synthesized netlist, no control  reset leaves an output unknown
+                                  output unknown after reset
+``tests/scan``                    Shift through all nine chains of ``tests/cases/scan_cut_chain.txt``, the scan
+                                  the routed netlist in Icarus,    input of one flop of chain 3 tied low
+                                  each pattern back after exactly
+                                  the chain's length, no X
+``tests/power``                   The workload, partial and idle   ``tests/cases/power_idle_as_full.txt``, the
+                                  runs on the routed netlist in    full-load run in the idle role
+                                  Verilator, power over one step
+                                  with the extracted SPEF at TT
+================================= ================================ ==============================================
+
+The shift simulation has no delays and its flop model updates after every flop has
+sampled, so it shows the chains' connectivity and inversion and leaves shift hold to
+timing. It checks each chain's length and inversion, not the order of its flops. The
+power runs take their activity from a replay of the recorded ports, because Verilator
+fails with an internal error when the bench itself is built with tracing. The replay is
+checked against the recording at every output change.

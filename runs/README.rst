@@ -50,5 +50,31 @@ macros aside). Commits are those of the RTL and flow that the run used.
      - not written
      - not written
 
-Records: ``first-placement.rst``, ``first-cts-attempt.rst``. The picture ``placement.png`` is drawn from the
-detail-placed database of run first-placement by ``flow/draw_layout.py``.
+   * - clock-tree
+     - 10f1323
+     - hold repair (placement estimates)
+     - -5.8
+     - -0.01
+     - +0.9 after 2,954 hold buffers
+     - n/a
+     - n/a
+     - not read
+     - not read
+   * - full-pass
+     - 7718c74
+     - GDS and every sign-off check (no routed ECO)
+     - -27.7 (extracted)
+     - -0.16
+     - -15.9 at FF (extracted)
+     - 0
+     - 0 router markers, 0 DRC violations
+     - 73,906 synthesized, 76,662 placed
+     - 10,777 um2 (placed)
+
+Slack in the last row is sign-off's, from extracted parasitics at each corner.
+
+Records: ``first-placement.rst``, ``first-cts-attempt.rst``, ``clock-tree.rst``,
+``full-pass.rst``. ``placement.png`` is drawn from the detail-placed database of run
+first-placement and ``congestion.png`` from the global-routed database of run full-pass,
+both by ``flow/draw_layout.py``. ``layout.png`` is drawn from the GDS of run full-pass by
+``flow/draw_gds.py`` (``make -f flow/Makefile pictures`` draws the last two).

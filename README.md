@@ -7,37 +7,43 @@ to 256 encoder frames, vocabulary projection of up to 4,096 entries) on a 4 x 8 
 INT8 multiply-accumulate lanes. It is one flat ASAP7 block with eight SRAM macros, built
 for 943 ps at SS (0.63 V, 100 C) with two-level clock gating and operand isolation.
 
-**Status: not signed off.** The design is placed at full size. A first clock-tree trial
-failed (runs/first-cts-attempt.rst), and routing, the hand-off views and the full
-sign-off run are not done yet. The table below says what is measured
-and where each figure comes from.
+**Status: not signed off.** The full-size design has gone through the whole flow once,
+to a routed, filled GDS with hand-off views, and through every sign-off check. Most
+checks pass. Timing, clock skew and slew at the port registers, and data slew are still
+open, and the placed cell count is 47% over the plan. The figures below come from run
+full-pass (flow of commit 7718c74, RTL of a6ee6ca, before the routed ECO stage that
+this commit adds), recorded in `runs/full-pass.rst`.
 
-![Placement](runs/placement.png)
+![Routed layout, M3 to M7](runs/layout.png)
 
 ## Targets and results
 
-Bench, mutant and coverage figures come from commit e85ef6b, and flow figures from run
-first-placement in `runs/` (RTL of commit a6ee6ca, which differs from e85ef6b only in
-the bench). "Not
-measured" means the stage that measures it has not run.
-
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Step cycles, 8 hypotheses, 256 frames, 4,096 entries | 200,000 | 197,240 | bench run workload (STEP_CYCLES) |
+| Step cycles, 8 hypotheses, 256 frames, 4,096 entries | 200,000 | 197,240 | bench run workload |
 | Step cycles, 64 frames, 512 entries | 73,500 | 67,192 | bench run short |
-| Scores bit-exact against the model | all runs | 10 of 10 runs pass | `signoff run --only lock,design,bench` |
-| Mutants caught | 26 of 30, 14 of 20 | passed, 4 survivors listed in doc/verification.rst | `signoff run --only mutants` |
-| Line and branch coverage | 90% | passed | `signoff run --only coverage` |
-| Cells | about 52,000 placed | 73,914 synthesized, 71,340 placed (open) | runs/first-placement.rst |
-| Starting utilization | 54% | 54.0% | flow floorplan |
-| Outline | about 2:1 | core 312.3 x 155.5 um (2.01:1), die 316.6 x 159.8 um | flow floorplan |
-| Setup slack at SS, placed, 5% OCV, 30 ps uncertainty | no worse than -47 ps | +1.93 ps, ideal clocks (estimate) | runs/first-placement.rst |
-| Setup and hold at SS and FF, routed | 0 | not measured | |
-| Clock gating | at least 90% of flops | not measured on the placed design | |
-| SLVT share | at most 35% of cells | 10.9% placed | flow timing report |
-| Idle and partial-load power | 15% and 55% of full load | not measured | |
-| Static IR drop | 3% per rail | not measured | |
-| DRC, LVS, antennas | clean | not measured | |
+| Scores bit-exact against the model | all runs | 10 of 10 runs, RTL and both netlists | sign-off bench, gatesim |
+| Line and branch coverage | 90% | 99.7%, 98.0% | sign-off coverage |
+| Mutants caught | 85% and 70% | 86.7% and 100%, 4 survivors in doc/verification.rst | sign-off mutants |
+| Cells | about 52,000 placed | 73,906 synthesized, 76,662 placed (open) | sign-off size, placement |
+| Starting utilization | 54% | 54.0% at the floorplan, 57.1% routed | flow floorplan, sign-off placement |
+| Outline | about 2:1 | die 316.6 x 159.8 um (1.98:1) | `flow/check_targets.py` |
+| Setup at SS, func, 943 ps | 0 | -27.7 ps, 17 endpoints (open) | sign-off slack |
+| Hold at SS, TT and FF | 0 | -11.3, -1.7 and -15.9 ps (open) | sign-off slack |
+| Shift mode at 10 ns | 0 | reset bound missed by 1.69 ns; constraints since changed (open) | sign-off slack |
+| Port registers near the mean clock arrival | 5% of the period | up to 146 ps at SS (open) | sign-off clocks |
+| Clock-pin slew at TT | 60 ps | 192 ps worst, 138 pins over (open) | sign-off clocks |
+| Data slew | 320 ps | 339 ps worst, 50 pins over at FF (open) | sign-off electrical |
+| Clock gating | at least 90% of flops | 96.7% | `flow/check_targets.py` |
+| SLVT share | at most 35% of cells | 10.95% | `flow/check_targets.py` |
+| Idle power | at most 15% of full load | 7.6% (1.50 of 19.80 mW) | `tests/power`, routed netlist with SPEF, TT |
+| Partial-load power | at most 55% of full load | 54.2% (10.74 of 19.80 mW) | `tests/power`, same |
+| Static IR drop | 3% per rail | 1.87% | sign-off ir (memory power is an estimate) |
+| DRC, LVS, routing | clean | 0 violations, LVS pass, 0 router markers | sign-off drc, lvs, routing |
+| Scan chains | every flop, 9 chains | 9,929 flops, all nine chains shift | `tests/scan` on the routed netlist |
+
+The block's power in the sign-off run is 64.1 mW, 43.9 mW of it in the memories, whose
+typical-only views make it an estimate.
 
 ## Layout of the repository
 
@@ -65,14 +71,35 @@ with its constraint and floorplan checks, `signoff run --early` on the placed da
 and the four-state reset check on the synthesized netlist. `.ci/run` installs pytest and
 numpy and calls it.
 
-Other targets: `make cases` regenerates the case files, `make -f flow/Makefile all` runs
-the flow to detailed placement, and `make signoff` runs the flow and every check of the
-sign-off command (routing stages are not in the flow yet, so that run stops short).
+Other targets: `make cases` regenerates the case files. `make -f flow/Makefile gds`
+runs the flow stages to `build/flow/final.gds` (synthesis, floorplan, macros, pins,
+power grid, scan swap, global placement, scan stitching, detailed placement, clock tree,
+scan order, hold, global route, detailed route, routed ECO, fill and GDS), each stage
+writing its own database, and `make -f flow/Makefile views` adds the hand-off views
+under `build/flow/views`: SPEF and Liberty at SS and FF, LEF, netlist and SDC.
+`make signoff` rebuilds all of that from a clean checkout, runs
+`signoff run signoff/shiprock_are.toml` with every check in both modes at SS, TT and FF,
+and then the project's own checks (`make own`): the scan shift through every chain
+(`tests/scan`), the four-state reset check, the standard-cell power of the full, partial
+and idle runs (`tests/power`), clock gating, SLVT share and outline
+(`flow/check_targets.py`) and the clock tree's insertion delay and skew
+(`flow/report_clock_tree.tcl`). Each own check also runs once on its committed bad
+input and must fail there. The whole target takes about four hours on 8 threads, and
+detailed routing needs about 27 GB of memory.
 
-The design is one flat level, so the flat-timing script that a hierarchy needs does not
-apply.
+The design is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. The run records in `runs/` give
-the causes.
+Every miss stands in `signoff/pending` with its figure, and the run records in `runs/`
+give the causes. The main ones:
+
+- Functional setup at SS misses by 27.7 ps on the frame-store read select, and hold by
+  up to 15.9 ps at FF on frame-port inputs. `flow/eco.tcl` repairs both on the routed
+  database, and its result has not been through sign-off yet.
+- The clock tree keeps the clock gates at the level of the ungated flops and hangs each
+  gated net a level below, so port registers spread up to 146 ps around the mean
+  arrival, against 47 ps allowed, and some gated leaves have slow edges.
+- 76,662 placed cells against about 52,000 planned, with the array rows kept at 4.
+- The RTL is not frozen yet.
+
