@@ -22,10 +22,8 @@ export GRT_ADJUST_UPPER = 0.2
 # Detailed route
 export DRT_END_ITER = 64
 
-# Timing ECO on the routed database
-export ECO_SLEW_MARGIN  = 10
-export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN  = 5
+# Threshold swap ECO on the routed database
+export ECO_SWAP_ROUNDS = 4
 
 # Fill and GDS
 # Fill goes in after detailed routing, so it holds no decap cells, whose M1

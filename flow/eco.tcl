@@ -1,62 +1,84 @@
-# Timing ECO on the routed database with extracted parasitics
+# Threshold swap ECO on the routed database with extracted parasitics
+# The LVT, RVT and SLVT version of a cell share its outline and pins, so a swap
+# needs no new routing. Setup and slew misses move their cells one flavour
+# faster, round by round, and hold is left to the next routed ECO.
 source $::env(FLOW_DIR)/load.tcl
 
 # Extracted parasitics at both corners
 # The kit has one set of extraction rules, which serves both corners.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/15_eco_before.spef
+write_spef $::env(BUILD_DIR)/15_eco.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(BUILD_DIR)/15_eco_before.spef
+  read_spef -corner $corner $::env(BUILD_DIR)/15_eco.spef
 }
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_tns -min
 
-# Pin positions of every net before the edits
-proc pin_places {} {
-  set places {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
+# One flavour faster: RVT to LVT, LVT to SLVT
+proc faster {master} {
+  foreach {from to} {_R _L _L _SL} {
+    if {[string match *$from $master] && ![string match *_SL $master]} {
+      return [string range $master 0 end-[string length $from]]$to
     }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [$iterm getName] {*}[[$iterm getInst] getLocation]
-    }
-    dict set places [$net getName] [lsort $pins]
   }
-  return $places
+  return ""
 }
-set before [pin_places]
 
-# Edits
-global_route -start_incremental
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-detailed_placement
-check_placement -verbose
+proc swap_driver {pin} {
+  set inst [get_cells -of_objects $pin]
+  set master [get_property $inst ref_name]
+  if {[string match SDF* $master] || [string match ICG* $master] || [string match fakeram* $master]} {
+    return 0
+  }
+  set target [faster $master]
+  if {$target eq "" || [get_lib_cells -quiet */$target] eq ""} {
+    return 0
+  }
+  replace_cell $inst [lindex [get_lib_cells */$target] 0]
+  return 1
+}
 
-# Nets whose pins changed or moved lose their wires and are routed again
-set after [pin_places]
-set touched 0
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set net [[ord::get_db_block] findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# Setup
+for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS)} {incr round} {
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        incr swapped [swap_driver $pin]
+      }
     }
-    incr touched
+  }
+  utl::info FLOW 61 "setup round $round: $swapped cells one flavour faster"
+  if {$swapped == 0} {
+    break
   }
 }
-utl::info FLOW 60 "$touched nets routed again"
-global_route -end_incremental
 
-set_thread_count $::env(THREADS)
-detailed_route -droute_end_iter $::env(DRT_END_ITER) -or_seed 7 -verbose 1 \
-  -output_drc $::env(BUILD_DIR)/reports/15_eco_drc.rpt
+# Slew
+# The drivers of the nets that report_check_types lists move one flavour faster.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set swapped 0
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+(-\S+)\s+\(VIOLATED\)} $line -> name slack]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    incr swapped [swap_driver $driver]
+  }
+}
+utl::info FLOW 62 "$swapped slow drivers one flavour faster"
 
-check_supplies
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -violators
 write_db $::env(STAGE_OUTPUT)

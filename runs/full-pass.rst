@@ -60,7 +60,8 @@ exceptions                pass
 record                    open: no runs/signoff.csv yet
 ========================= ============================================================
 
-Slack, worst per mode and corner (ns):
+Slack, worst per mode and corner (ns), with the two worst paths of each in
+``full-pass-paths.txt``:
 
 ======= ======== ======== ========= ========
 Mode    Corner   Setup    Hold      Failing
@@ -116,3 +117,38 @@ idle     0.677      0.635        0.189       1.502        7.6%
 
 Both power targets hold (15% and 55%), the partial load with less than a point to spare.
 The memories' power rests on their typical-only views and is an estimate.
+
+Routed ECO
+----------
+
+The first ECO stage repaired slew, setup and hold on the routed database with
+extracted parasitics (by its own count 4 buffers for slew, 151 resized cells for setup
+to +5.4 ps, and 82 hold buffers to +5.1 ps), removed the wires of the 260 nets whose pins had changed or
+moved, and routed again after ``global_route -start_incremental`` and
+``-end_incremental``. The detailed router then treated the whole block as unrouted
+against the wires still in place:
+
+::
+
+   [INFO UKN-0060] 260 nets routed again
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 50% with 912890 violations.
+       Completing 60% with 1478140 violations.
+
+It was stopped there, 25 minutes in. A first try of the same stage had been killed for
+memory (exit 137) while the sign-off run used the machine. A likely cause, not
+checked, is that the incremental global route started from no routing data in the new
+session, so that its guides no longer matched the wires. The ECO stage now swaps threshold flavours only. The LVT, RVT and SLVT versions
+of a cell share outline and pins, so the routing stands. Setup and slew misses move
+their cells one flavour faster per round:
+
+::
+
+   worst slack max -27.72
+   [INFO UKN-0061] setup round 1: 170 cells one flavour faster
+   [INFO UKN-0061] setup round 2: 0 cells one flavour faster
+   [INFO UKN-0062] 2 slow drivers one flavour faster
+   worst slack max -2.14
+
+Hold cannot be mended by a swap to a faster flavour, so the hold misses wait for a routed
+ECO that inserts buffers and routes only the nets it touches.
