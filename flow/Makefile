@@ -128,8 +128,11 @@ $(BUILD_DIR)/14_detail_route.odb: $(BUILD_DIR)/13_global_route.odb $(FLOW_DIR)/d
 	$(STAGE_ENV) $(ROUTED_ENV) $(OPENROAD) $(FLOW_DIR)/detail_route.tcl 2>&1 | tee $(LOG)/14_detail_route.log
 
 # Timing ECO with extracted parasitics
-$(BUILD_DIR)/15_eco.odb: $(BUILD_DIR)/14_detail_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/load.tcl $(FUNC_SDC) | $(LOG)
-	$(STAGE_ENV) $(ROUTED_ENV) $(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(LOG)/15_eco.log
+$(BUILD_DIR)/14_detail_route.spef: $(BUILD_DIR)/14_detail_route.odb $(FLOW_DIR)/extract.tcl | $(LOG)
+	$(STAGE_ENV) $(OPENROAD) $(FLOW_DIR)/extract.tcl 2>&1 | tee $(LOG)/15_extract.log
+
+$(BUILD_DIR)/15_eco.odb: $(BUILD_DIR)/14_detail_route.odb $(BUILD_DIR)/14_detail_route.spef $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/load.tcl $(FUNC_SDC) | $(LOG)
+	$(STAGE_ENV) $(ROUTED_ENV) ECO_SPEF=$(BUILD_DIR)/14_detail_route.spef $(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(LOG)/15_eco.log
 
 # Fill and the final database, DEF and netlist
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/15_eco.odb $(FLOW_DIR)/finish.tcl | $(LOG)

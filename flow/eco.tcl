@@ -5,12 +5,10 @@
 source $::env(FLOW_DIR)/load.tcl
 
 # Extracted parasitics at both corners
-# The kit has one set of extraction rules, which serves both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/15_eco.spef
+# They come from a session of their own, because extraction drops the router's
+# patches from the database it runs on.
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(BUILD_DIR)/15_eco.spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 report_worst_slack -max
 report_worst_slack -min
