@@ -70,11 +70,22 @@ macros aside). Commits are those of the RTL and flow that the run used.
      - 0 router markers, 0 DRC violations
      - 73,906 synthesized, 76,662 placed
      - 10,777 um2 (placed)
+   * - full-pass-eco
+     - 09bd674
+     - GDS, threshold-swap ECO, every sign-off check
+     - -2.1 (extracted)
+     - -0.002
+     - -15.9 at FF (extracted)
+     - 0
+     - 0 router markers, 0 DRC violations
+     - 73,906 synthesized, 76,662 placed
+     - 10,777 um2 (placed)
 
-Slack in the last row is sign-off's, from extracted parasitics at each corner.
+Slack in the last two rows is sign-off's, from extracted parasitics at each corner.
 
 Records: ``first-placement.rst``, ``first-cts-attempt.rst``, ``clock-tree.rst``,
-``full-pass.rst``. ``placement.png`` is drawn from the detail-placed database of run
+``full-pass.rst`` (both full-pass runs), with worst paths in ``full-pass-paths.txt`` and
+``full-pass-eco-paths.txt``. ``placement.png`` is drawn from the detail-placed database of run
 first-placement and ``congestion.png`` from the global-routed database of run full-pass,
 both by ``flow/draw_layout.py``. ``layout.png`` is drawn from the GDS of run full-pass by
 ``flow/draw_gds.py`` (``make -f flow/Makefile pictures`` draws the last two).

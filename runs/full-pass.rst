@@ -152,3 +152,38 @@ their cells one flavour faster per round:
 
 Hold cannot be mended by a swap to a faster flavour, so the hold misses wait for a routed
 ECO that inserts buffers and routes only the nets it touches.
+
+Run full-pass-eco
+-----------------
+
+The flow of commit 09bd674 took the same routed database through the threshold-swap ECO
+(SPEF from its own extraction stage), fill, GDS and views, and ``signoff run --record``
+went through every check in 28 minutes. 25 checks pass; antenna, levels, rebuilt,
+frozen and faults do not apply. The record check failed only on a pending row left over
+for it, since removed, and ``runs/signoff.csv`` holds this run's figures.
+
+============================= ========================= ============================
+Figure                        Run full-pass             Run full-pass-eco
+============================= ========================= ============================
+Setup at SS, func             -27.7 ps, 17 endpoints    -2.1 ps, 1 endpoint
+Hold at SS / TT / FF          -11.3 / -1.7 / -15.9 ps   unchanged
+Shift-mode setup at SS        -1,693 ps (reset bound)   +166 ps
+Data slew over 320 ps         35 at SS, 50 at FF        0 at SS, 3 at TT, 47 at FF
+LVS                           pass                      pass (failed once, see above)
+SLVT share                    10.95%                    11.0%
+Full-load standard cells, TT  19.80 mW                  19.81 mW
+Partial / idle share          54.2% / 7.6%              54.3% / 7.6%
+Block power in the workload   64.1 mW                   64.1 mW
+IR drop                       1.87%                     1.87%
+============================= ========================= ============================
+
+The two worst paths of each mode, corner and check are in ``full-pass-eco-paths.txt``.
+The clock checks did not move: port registers up to 146 ps from the mean arrival at SS,
+and clock-pin slew up to 192 ps at TT. The LVS failure came from the first version of the
+swap stage, which extracted parasitics in the session that wrote the database:
+
+::
+
+   fail gds/wires: 8 wires, vias or pins of the database are missing from the GDS: on M2 at 272.454 61.173 um, ...
+
+Once extraction moved to a stage that writes no database, LVS passed.

@@ -7,12 +7,15 @@ to 256 encoder frames, vocabulary projection of up to 4,096 entries) on a 4 x 8 
 INT8 multiply-accumulate lanes. It is one flat ASAP7 block with eight SRAM macros, built
 for 943 ps at SS (0.63 V, 100 C) with two-level clock gating and operand isolation.
 
-**Status: not signed off.** The full-size design has gone through the whole flow once,
-to a routed, filled GDS with hand-off views, and through every sign-off check. Most
-checks pass. Timing, clock skew and slew at the port registers, and data slew are still
-open, and the placed cell count is 47% over the plan. The figures below come from run
-full-pass (flow of commit 7718c74, RTL of a6ee6ca, before the routed ECO stage that
-this commit adds), recorded in `runs/full-pass.rst`.
+**Status: not signed off.** The full-size design has gone through the whole flow, to a
+routed, filled GDS with hand-off views, and through every sign-off check. All checks
+pass except timing (setup -2.1 ps on one path, hold up to -15.9 ps at FF), the clock
+checks (port-register skew and clock-pin slew) and data slew on 47 pins, and the placed
+cell count is 47% over the plan. The RTL is frozen at commit a6ee6ca. The figures below
+come from run full-pass-eco (flow of commit 09bd674, with the threshold-swap ECO),
+recorded in `runs/full-pass.rst`. `make signoff` has not yet been run end to end in one
+go from a clean checkout: its stages were run one after another in this checkout's build
+folder, and the CI target was run from a clean clone.
 
 ![Routed layout, M3 to M7](runs/layout.png)
 
@@ -28,22 +31,22 @@ this commit adds), recorded in `runs/full-pass.rst`.
 | Cells | about 52,000 placed | 73,906 synthesized, 76,662 placed (open) | sign-off size, placement |
 | Starting utilization | 54% | 54.0% at the floorplan, 57.1% routed | flow floorplan, sign-off placement |
 | Outline | about 2:1 | die 316.6 x 159.8 um (1.98:1) | `flow/check_targets.py` |
-| Setup at SS, func, 943 ps | 0 | -27.7 ps, 17 endpoints (open) | sign-off slack |
-| Hold at SS, TT and FF | 0 | -11.3, -1.7 and -15.9 ps (open) | sign-off slack |
-| Shift mode at 10 ns | 0 | reset bound missed by 1.69 ns; constraints since changed (open) | sign-off slack |
+| Setup at SS, func, 943 ps | 0 | -2.1 ps, 1 endpoint (open) | sign-off slack |
+| Hold at SS, TT and FF | 0 | -11.3, -1.7 and -15.9 ps, 3, 3 and 45 endpoints (open) | sign-off slack |
+| Shift mode at 10 ns | 0 | setup met, hold as in func (open) | sign-off slack |
 | Port registers near the mean clock arrival | 5% of the period | up to 146 ps at SS (open) | sign-off clocks |
 | Clock-pin slew at TT | 60 ps | 192 ps worst, 138 pins over (open) | sign-off clocks |
-| Data slew | 320 ps | 339 ps worst, 50 pins over at FF (open) | sign-off electrical |
+| Data slew | 320 ps | 337 ps worst, 47 pins over at FF (open) | sign-off electrical |
 | Clock gating | at least 90% of flops | 96.7% | `flow/check_targets.py` |
-| SLVT share | at most 35% of cells | 10.95% | `flow/check_targets.py` |
-| Idle power | at most 15% of full load | 7.6% (1.50 of 19.80 mW) | `tests/power`, routed netlist with SPEF, TT |
-| Partial-load power | at most 55% of full load | 54.2% (10.74 of 19.80 mW) | `tests/power`, same |
-| Static IR drop | 3% per rail | 1.87% | sign-off ir (memory power is an estimate) |
+| SLVT share | at most 35% of cells | 11.0% | `flow/check_targets.py` |
+| Idle power | at most 15% of full load | 7.6% (1.50 of 19.81 mW) | `tests/power`, routed netlist with SPEF, TT |
+| Partial-load power | at most 55% of full load | 54.3% (10.75 of 19.81 mW) | `tests/power`, same |
+| Static IR drop | 3% per rail | 1.87% (13.1 mV) | sign-off ir (memory power is an estimate) |
 | DRC, LVS, routing | clean | 0 violations, LVS pass, 0 router markers | sign-off drc, lvs, routing |
 | Scan chains | every flop, 9 chains | 9,929 flops, all nine chains shift | `tests/scan` on the routed netlist |
 
-The block's power in the sign-off run is 64.1 mW, 43.9 mW of it in the memories, whose
-typical-only views make it an estimate.
+The block's power in the sign-off workload is 64.1 mW, 43.9 mW of it in the memories,
+whose typical-only views make it an estimate.
 
 ## Layout of the repository
 
@@ -94,12 +97,13 @@ The design is one flat level, so flat timing across a hierarchy does not apply.
 Every miss stands in `signoff/pending` with its figure, and the run records in `runs/`
 give the causes. The main ones:
 
-- Functional setup at SS misses by 27.7 ps on the frame-store read select, and hold by
-  up to 15.9 ps at FF on frame-port inputs. `flow/eco.tcl` repairs both on the routed
-  database, and its result has not been through sign-off yet.
+- Functional setup at SS misses by 2.1 ps on one path after the threshold-swap ECO, and
+  hold by up to 15.9 ps at FF on frame-port and scan inputs. Hold needs a routed ECO
+  that inserts buffers and routes only the nets it touches; the first attempt left the
+  router seeing the whole block as unrouted (`runs/full-pass.rst`).
 - The clock tree keeps the clock gates at the level of the ungated flops and hangs each
   gated net a level below, so port registers spread up to 146 ps around the mean
   arrival, against 47 ps allowed, and some gated leaves have slow edges.
 - 76,662 placed cells against about 52,000 planned, with the array rows kept at 4.
-- The RTL is not frozen yet.
+- Data slew: 47 pins at FF over the 320 ps limit.
 
