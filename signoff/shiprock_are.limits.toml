@@ -97,3 +97,8 @@ max = 200000
 figure = "short_step_cycles_at_4_rows"
 value = "bench_short_step_cycles * bench_array_rows / 4"
 max = 73500
+
+# Outline at the starting utilization of 54%, from the frozen RTL (316.60 x 159.84 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 50700
