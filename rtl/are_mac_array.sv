@@ -1,7 +1,8 @@
 // ROWS x 8 multiply-accumulate array. Each cycle with op_valid the row bytes are
 // registered once per row as Booth digit selects and the lane bytes once per
 // hypothesis together with their negation, zero where the row or hypothesis is
-// disabled. Every lane then registers its 8 x 8 product and adds it into its
+// disabled. The lane register of a dead hypothesis keeps that zero with its clock
+// stopped. Every lane then registers its 8 x 8 product and adds it into its
 // accumulator, which starts a group from the row's bias. group_done pulses three
 // cycles after op_last, when the accumulators hold the group's sums.
 
@@ -84,8 +85,8 @@ module are_mac_array
   end
 
   // row broadcast registers
-  // op_valid, op_first and op_last come straight from sequencer flops, so they
-  // open the first-stage gates directly.
+  // op_valid, op_first, op_last and the live mask (hyp_en) come straight from
+  // sequencer flops, so they open the first-stage gates directly.
   for (genvar r = 0; r < ROWS; r++) begin : g_row
     logic        clk_row;
     logic [15:0] digits;
@@ -109,8 +110,12 @@ module are_mac_array
   end
 
   // hypothesis broadcast registers
+  // The lane gate opens only for a live hypothesis. When a hypothesis ends, its
+  // gate stays open for one more operand cycle so that the register loads zero
+  // (operand_live falls with it), and the dead lane's multipliers then hold still.
   for (genvar h = 0; h < HYPS; h++) begin : g_hyp
     logic       clk_lane;
+    logic       operand_live;
     logic [7:0] operand;
     logic [7:0] isolated;
     logic [8:0] negated;
@@ -119,16 +124,18 @@ module are_mac_array
 
     are_clock_gate u_cg_lane (
       .clk(clk),
-      .enable(op_valid | rst),
+      .enable((op_valid & (hyp_en[h] | operand_live)) | rst),
       .test_enable(scan_en),
       .gclk(clk_lane)
     );
 
     always_ff @(posedge clk_lane) begin
       if (rst) begin
+        operand_live <= 1'b0;
         operand <= '0;
         negated <= '0;
       end else begin
+        operand_live <= hyp_en[h];
         operand <= isolated;
         negated <= 9'd0 - 9'($signed(isolated));
       end
