@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and
 the plan, and who worked concrete cases through it by hand. A second reading of the plan
-and the requirements added cases 13 to 16. Nothing was run in either review. Each row
-gives the failing case, its severity, the fix taken into the specification, and the
-test or run that covers it. Bench runs are named as in the verification document.
+and the requirements added cases 13 to 16. Nothing was run in either review. Case 17
+comes from the power figures of run full-pass-eco. Each row gives the failing case, its
+severity, the fix taken into the specification, and the test or run that covers it.
+Bench runs are named as in the verification document.
 
 .. list-table::
    :header-rows: 1
@@ -136,3 +137,13 @@ test or run that covers it. Bench runs are named as in the verification document
        the handshake idle. Only the request and control flops reset.
      - Bench run resets, configuration reset in each cycle of a register write, with the
        core register checked afterwards
+   * - 17
+     - In run full-pass-eco partial load (two of eight hypotheses live) drew 54.3% of
+       full load against the limit of 55%, with 0.7 points of margin. The array's lane
+       broadcast gates opened on ``op_valid`` alone, so the operand registers of the
+       six dead hypotheses were clocked in every array cycle while holding zero.
+     - moderate
+     - Each lane broadcast gate also needs its hypothesis live in the copied LIVE mask.
+       It opens once more after the hypothesis ends, to load zero, and then stays
+       closed, so a dead lane keeps zero operands and its registers take no clock edges.
+     - Power runs full, partial and idle on the next routed database

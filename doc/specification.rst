@@ -220,8 +220,17 @@ group control (valid, first, last). The array has three stages:
 
 Three cycles after the last operands of a group the accumulators hold the group's sums
 (``group_done``), and the drain copies them in that cycle while the next group's first
-product may already be added to its bias. Each hypothesis column has its own fine
-clock gate, opened only while the column is live and the array has operands.
+product may already be added to its bias.
+
+Each hypothesis has three fine clock gates of its own, for its broadcast register and
+for the product and accumulator registers of its column. They open only while the
+hypothesis is live and the array has operands, so the lanes of a dead hypothesis take
+no clock edges. The broadcast gate opens once more, in the first operand cycle after
+its hypothesis has ended or was left out of LIVE, so that the register loads zero. A
+flop beside the register (``operand_live``) records whether its last load was live
+and closes the gate after that. Every enable is formed from sequencer flops
+(``op_valid`` and the live mask) and flops of the array, with at most two gates before
+the reset term, to keep the enable paths short at 943 ps.
 
 Drain and requantizer
 ~~~~~~~~~~~~~~~~~~~~~
@@ -429,9 +438,13 @@ enables come from flops loaded one cycle early, duplicated so that each drives a
 net. The port skid registers sit behind gates opened by valid and ready, so idle ports
 draw no clock power. At least 90% of the flops sit behind a gate.
 
-Operand isolation holds the multiplier inputs of a dead or idle lane at zero: the row
-and hypothesis broadcast registers load zero when their enable is low and are then
-clock-gated, so the nets across the array stay still.
+Operand isolation holds the multiplier inputs of a dead or idle lane at zero. A
+disabled row or a dead hypothesis loads zero into its broadcast register. The register
+of a dead hypothesis then keeps that zero with its gate closed, and a disabled row
+reloads its zero in every operand cycle. Without operands every broadcast gate is
+closed, so the nets across the array stay still. For example, with hypotheses 0 and 1
+live, the broadcast, product and accumulator registers of columns 2 to 7 take no clock
+edges after the first operand cycle of the utterance.
 
 Test
 ----
