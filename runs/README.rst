@@ -85,7 +85,10 @@ Slack in the last two rows is sign-off's, from extracted parasitics at each corn
 
 Records: ``first-placement.rst``, ``first-cts-attempt.rst``, ``clock-tree.rst``,
 ``full-pass.rst`` (both full-pass runs), with worst paths in ``full-pass-paths.txt`` and
-``full-pass-eco-paths.txt``. ``placement.png`` is drawn from the detail-placed database of run
+``full-pass-eco-paths.txt``. The databases of run full-pass are read again in
+``margins.rst`` (slack from stage to stage, and the margins), ``fast-slew.rst`` (slew
+misses at FF), ``placement-density.rst`` (density and the port logic) and
+``frame-read-path.rst`` (the frame-store read select). ``placement.png`` is drawn from the detail-placed database of run
 first-placement and ``congestion.png`` from the global-routed database of run full-pass,
 both by ``flow/draw_layout.py``. ``layout.png`` is drawn from the GDS of run full-pass by
 ``flow/draw_gds.py`` (``make -f flow/Makefile pictures`` draws the last two).
