@@ -19,8 +19,8 @@ parasitics of that run (``parasitics/SS.spef`` and ``FF.spef``), one corner per 
 =================================== ================================ ===============================
                                     ``net8163``                      ``net8344``
 =================================== ================================ ===============================
-Function                            bank select of row 1             branch of the core's
-                                    (``row_bank[1]``), frame store   synchronous reset
+Function                            frame-store bank select, bit 1   branch of the core's
+                                    of row 0 (``row_bank[1]``)       synchronous reset
                                                                      (``u_rst_core.stage2``)
 Driver                              ``place8163``, BUFx10, SLVT      ``place8344``, BUFx10, SLVT
                                     since the ECO                    since the ECO

@@ -28,10 +28,10 @@ Capture (``row_bytes``)           32        121.1 to 140.6  61.6 to 67.0
 ================================= ========= =============== ===========
 
 So the select registers and the capture registers both sit at the foot of the east
-channel, while the first mux level of each bank sits by its read pins. The bank select
-of row 1, for example, reaches 90 mux inputs between x = 38 and 57 um and y = 68 and
-88 um, by the pins of banks 0 and 1. For a byte of bank 0 or 1 the select travels about 76 um west, and the data
-comes about 100 um back east. The capture registers lean towards the MAC array, which
+channel, while the first mux level of each bank sits by its read pins. Bit 1 of row 0's
+bank select (``row_bank[1]``), for example, reaches 90 mux inputs between x = 38 and
+57 um and y = 68 and 88 um, by the pins of banks 0 and 1. For a byte of bank 0 or 1 the
+select travels about 76 um west, and the data comes about 100 um back east. The capture registers lean towards the MAC array, which
 they feed with 570 ps to spare (worst path ``row_bytes[2]`` to
 ``u_array.g_column[0].g_lane[0].u_lane.row_booth[5]``, +569.8 ps).
 
@@ -97,10 +97,9 @@ has been tried in a flow run.
    ``row_bank``, ``row_byte``, ``row_bytes`` and ``u_frame_store.read_valid`` registers,
    made after the scan swap and before global placement, would hold them there.
 3. Drive. The select buffers should fan out by channel: one strong buffer (BUFx12f) per
-   select bit and channel, each driving at most about 32 mux inputs, so that the far
-   inputs see under 100 ps of slew instead of 156 ps. Today the bank select of row 1
-   reaches 90 mux inputs from one BUFx10 through 1.6 kOhm of M2 and M3 wire
-   (``fast-slew.rst``). A ``set_max_fanout 32`` in the flow sessions of the
+   select bit and channel, each driving at most about 32 mux inputs, which should bring
+   the 156 ps edge at the far inputs well down. Today ``row_bank[1]`` reaches 90 mux
+   inputs from one BUFx10 through 1.6 kOhm of M2 and M3 wire (``fast-slew.rst``). A ``set_max_fanout 32`` in the flow sessions of the
    detail-placement and global-route stages, ahead of ``repair_design``, makes the
    repair split these nets. It belongs in the flow scripts, not in the SDC, where
    sign-off would hold every net of the block to it.
