@@ -156,11 +156,19 @@ pictures: $(BUILD_DIR)/final.gds $(BUILD_DIR)/13_global_route.odb
 	$(PYTHON_EXE) $(FLOW_DIR)/draw_gds.py $(BUILD_DIR)/final.gds $(PLATFORM_DIR)/KLayout/asap7.lyp $(ROOT)/runs/layout.png
 	$(ODB_PY) $(FLOW_DIR)/draw_layout.py $(BUILD_DIR)/13_global_route.odb $(ROOT)/runs/congestion.png --congestion
 
-# Hand-off views: SPEF and Liberty at SS and FF, LEF, netlist and SDC
+# Hand-off views: SPEF and Liberty at SS and FF, LEF and netlist
 views: $(BUILD_DIR)/views/$(DESIGN_TOP)_slow.lib $(BUILD_DIR)/views/$(DESIGN_TOP)_fast.lib
 
-$(BUILD_DIR)/views/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/final.odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/load.tcl $(FUNC_SDC) | $(LOG)
-	STAGE_INPUT=$< FLOW_CORNERS=$* CLOCK_TREE_BUILT=1 $(OPENROAD) $(FLOW_DIR)/views.tcl 2>&1 | tee $(LOG)/18_views_$*.log
+# write_timing_model keeps the input drivers, so the clock port's driver would
+# sit in every arc of the model (about 55 ps at SS). The views are written from
+# a copy of the functional constraints without set_driving_cell.
+VIEWS_SDC := $(BUILD_DIR)/views_func.sdc
+$(VIEWS_SDC): $(FUNC_SDC)
+	sed '/^set_driving_cell /d' $< > $@
+	! grep -n 'driving_cell' $@
+
+$(BUILD_DIR)/views/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/final.odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/load.tcl $(VIEWS_SDC) | $(LOG)
+	STAGE_INPUT=$< FUNC_SDC=$(VIEWS_SDC) FLOW_CORNERS=$* CLOCK_TREE_BUILT=1 $(OPENROAD) $(FLOW_DIR)/views.tcl 2>&1 | tee $(LOG)/18_views_$*.log
 
 # Own targets: clock gating, SLVT share and outline
 TARGETS_DB ?= $(BUILD_DIR)/final.odb
