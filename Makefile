@@ -39,7 +39,7 @@ place:
 	$(FLOW) ci
 
 floorplan-check:
-	$(FLOW) check_floorplan test_floorplan_check
+	$(FLOW) check_floorplan test_floorplan_check test_pin_list_check
 
 early: place
 	$(SIGNOFF) --early $(PLACED) --out build/signoff/ci_early

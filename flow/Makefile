@@ -35,7 +35,7 @@ STAGE_ENV = STAGE_INPUT=$< STAGE_OUTPUT=$@
 .PHONY: all synth floorplan macros pins pdn scan global_place stitch detail_place \
         cts scan_order hold global_route detail_route eco finish gds views \
         check_targets test_targets_check clock_tree_report test_clock_tree_report pictures \
-        timing ci check_constraints check_floorplan check_placed test_floorplan_check pin_list run_script clean_flow
+        timing ci check_constraints check_floorplan check_placed test_floorplan_check test_pin_list_check pin_list pin_table run_script clean_flow
 
 all: gds timing check_placed
 synth:        $(BUILD_DIR)/1_synth.v
@@ -209,13 +209,15 @@ check_constraints: $(BUILD_DIR)/8_scan_stitch.odb $(FLOW_DIR)/check_constraints.
 	  STAGE_INPUT=$< CHECK_MODE=$$mode $(OPENROAD) $(FLOW_DIR)/check_constraints.tcl 2>&1 | tee $(LOG)/check_$$mode.log; \
 	done
 
+PIN_LIST := $(ROOT)/doc/pins.csv
 CHECK_FLOORPLAN = $(ODB_PY) $(FLOW_DIR)/check_floorplan.py --floorplan $(BUILD_DIR)/2_floorplan.odb \
-  --pins $(FLOW_DIR)/south_pins.txt --settings $(FLOW_DIR)/settings.mk --limits $(ROOT)/signoff/shiprock_are.limits.toml
+  --pins $(FLOW_DIR)/south_pins.txt --settings $(FLOW_DIR)/settings.mk --limits $(ROOT)/signoff/shiprock_are.limits.toml \
+  --pin-list $(PIN_LIST)
 
-check_floorplan: $(BUILD_DIR)/8_scan_stitch.odb $(FLOW_DIR)/check_floorplan.py
+check_floorplan: $(BUILD_DIR)/8_scan_stitch.odb $(FLOW_DIR)/check_floorplan.py $(PIN_LIST)
 	$(CHECK_FLOORPLAN) $< 2>&1 | tee $(LOG)/check_floorplan.log
 
-check_placed: $(BUILD_DIR)/9_detail_place.odb $(FLOW_DIR)/check_floorplan.py
+check_placed: $(BUILD_DIR)/9_detail_place.odb $(FLOW_DIR)/check_floorplan.py $(PIN_LIST)
 	$(CHECK_FLOORPLAN) --legal $< 2>&1 | tee $(LOG)/check_placed.log
 
 # The floorplan check must reject a copy whose south pins have two neighbours swapped
@@ -231,6 +233,22 @@ test_floorplan_check: $(BUILD_DIR)/8_scan_stitch.odb $(FLOW_DIR)/check_floorplan
 	grep "FAIL south pin order" $(LOG)/check_swapped_pins.log
 	grep "first difference" $(LOG)/check_swapped_pins.log
 	grep -q "FLOORPLAN CHECK FAIL" $(LOG)/check_swapped_pins.log
+
+# The pin list check must reject a copy of the list with two neighbouring bits swapped
+SWAPPED_BITS := $(ROOT)/tests/cases/pin_list_swapped_bits.txt
+test_pin_list_check: $(BUILD_DIR)/8_scan_stitch.odb $(FLOW_DIR)/check_floorplan.py $(PIN_LIST) $(SWAPPED_BITS)
+	mkdir -p $(BUILD_DIR)/cases
+	read first second < <(grep -v '^#' $(SWAPPED_BITS)); \
+	  awk -F, -v OFS=, -v a="$$first" -v b="$$second" '$$1 == a {$$1 = b; print; next} $$1 == b {$$1 = a; print; next} {print}' \
+	  $(PIN_LIST) > $(BUILD_DIR)/cases/pins_swapped_bits.csv
+	! $(CHECK_FLOORPLAN) --pin-list $(BUILD_DIR)/cases/pins_swapped_bits.csv $< > $(LOG)/check_pins_swapped_bits.log 2>&1
+	grep "FAIL pin list frame_data bits ascend west to east" $(LOG)/check_pins_swapped_bits.log
+	grep "frame_data\[10\] stands where bit 9 belongs" $(LOG)/check_pins_swapped_bits.log
+	grep -q "FLOORPLAN CHECK FAIL" $(LOG)/check_pins_swapped_bits.log
+
+# Pin list of the hand-off from the final database
+pin_table: $(BUILD_DIR)/final.odb $(FLOW_DIR)/write_pin_list.py
+	$(ODB_PY) $(FLOW_DIR)/write_pin_list.py $< $(PIN_LIST)
 
 # An OpenROAD script in the flow's environment (SCRIPT=..., STAGE_INPUT=...)
 run_script:
