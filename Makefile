@@ -10,7 +10,7 @@ SIGNOFF := signoff run $(CONFIG) -j 8
 PLACED  := build/flow/8_scan_stitch.odb
 SYNTH   := build/flow/1_synth.v
 
-.PHONY: ci cases test-model bench xcheck place floorplan-check early signoff views clean scan-shift scan-shift-bad own power power-bad
+.PHONY: ci cases test-model bench xcheck place floorplan-check early signoff views clean scan-shift scan-shift-bad own power power-bad handoff
 
 ci: test-model bench place floorplan-check early xcheck
 
@@ -82,6 +82,38 @@ own: scan-shift scan-shift-bad xcheck power power-bad
 signoff:
 	$(FLOW) all views
 	status=0; $(SIGNOFF) || status=$$?; $(MAKE) -k own || status=1; exit $$status
+
+# Hand-off to chip integration from the final database: GDS, LEF, Liberty and SPEF
+# at SS and FF, netlist, the SDC of each mode, pin list, scan chains and power
+# figures, with a manifest. RUN names the run that made the database.
+HANDOFF       := build/handoff
+FINAL_ODB     := $(abspath build/flow/final.odb)
+POWER_SUMMARY := build/power/summary.json
+VIEWS         := build/flow/views
+
+handoff:
+	test -n "$(RUN)" || { echo "error: name the run of the final database, make handoff RUN=..."; exit 1; }
+	test -f $(FINAL_ODB) -a -f build/flow/final.gds -a -f build/flow/final.v -a -f build/flow/scan_chains_ordered.txt
+	test $(POWER_SUMMARY) -nt build/flow/final.v || { echo "error: $(POWER_SUMMARY) is missing or older than the final netlist, run make power"; exit 1; }
+	$(FLOW) -q $(FINAL_ODB) $(abspath build/flow/final.gds) || { echo "error: the final database or GDS is older than its sources"; exit 1; }
+	$(FLOW) views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	$(FLOW) pin_table PIN_LIST=$(abspath $(HANDOFF))/shiprock_are_pins.csv
+	diff -q doc/pins.csv $(HANDOFF)/shiprock_are_pins.csv || { echo "error: doc/pins.csv differs from the final database, run make -f flow/Makefile pin_table and commit it"; exit 1; }
+	cp build/flow/final.gds $(HANDOFF)/shiprock_are.gds
+	cp $(VIEWS)/shiprock_are.lef $(VIEWS)/shiprock_are.v $(HANDOFF)/
+	for corner in slow fast; do cp $(VIEWS)/shiprock_are_$$corner.lib $(VIEWS)/shiprock_are_$$corner.spef $(HANDOFF)/; done
+	for mode in func shift; do cp constraints/$$mode.sdc $(HANDOFF)/shiprock_are_$$mode.sdc; done
+	cp build/flow/scan_chains_ordered.txt $(HANDOFF)/shiprock_are_scan_chains.txt
+	cp $(POWER_SUMMARY) $(HANDOFF)/shiprock_are_power.json
+	cd $(HANDOFF) && { \
+	  printf 'run\t%s\ncommit\t%s\n' "$(RUN)" "$$(git rev-parse HEAD)"; \
+	  printf 'uncommitted changes\t%s\n' "$$(git status --porcelain --untracked-files=no | wc -l)"; \
+	  printf 'file\tbytes\tsha256\n'; \
+	  for file in shiprock_are*; do printf '%s\t%s\t%s\n' "$$file" "$$(stat -c %s $$file)" "$$(sha256sum $$file | cut -d' ' -f1)"; done; \
+	} > manifest.tsv
+	cat $(HANDOFF)/manifest.tsv
 
 clean:
 	rm -rf build/*
