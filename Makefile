@@ -107,9 +107,9 @@ handoff:
 	for mode in func shift; do cp constraints/$$mode.sdc $(HANDOFF)/shiprock_are_$$mode.sdc; done
 	cp build/flow/scan_chains_ordered.txt $(HANDOFF)/shiprock_are_scan_chains.txt
 	cp $(POWER_SUMMARY) $(HANDOFF)/shiprock_are_power.json
+	commit=$$(git rev-parse HEAD); changes=$$(git status --porcelain --untracked-files=no | wc -l); \
 	cd $(HANDOFF) && { \
-	  printf 'run\t%s\ncommit\t%s\n' "$(RUN)" "$$(git rev-parse HEAD)"; \
-	  printf 'uncommitted changes\t%s\n' "$$(git status --porcelain --untracked-files=no | wc -l)"; \
+	  printf 'run\t%s\ncommit\t%s\nuncommitted changes\t%s\n' "$(RUN)" "$$commit" "$$changes"; \
 	  printf 'file\tbytes\tsha256\n'; \
 	  for file in shiprock_are*; do printf '%s\t%s\t%s\n' "$$file" "$$(stat -c %s $$file)" "$$(sha256sum $$file | cut -d' ' -f1)"; done; \
 	} > manifest.tsv
