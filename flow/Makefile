@@ -35,7 +35,7 @@ STAGE_ENV = STAGE_INPUT=$< STAGE_OUTPUT=$@
 .PHONY: all synth floorplan macros pins pdn scan global_place stitch detail_place \
         cts scan_order hold global_route detail_route eco finish gds views \
         check_targets test_targets_check clock_tree_report test_clock_tree_report pictures \
-        timing ci check_constraints check_floorplan check_placed test_floorplan_check pin_list run_script clean_flow
+        timing ci check_constraints check_floorplan check_placed test_floorplan_check test_pin_list_check pin_list pin_table run_script clean_flow
 
 all: gds timing check_placed
 synth:        $(BUILD_DIR)/1_synth.v
@@ -156,11 +156,19 @@ pictures: $(BUILD_DIR)/final.gds $(BUILD_DIR)/13_global_route.odb
 	$(PYTHON_EXE) $(FLOW_DIR)/draw_gds.py $(BUILD_DIR)/final.gds $(PLATFORM_DIR)/KLayout/asap7.lyp $(ROOT)/runs/layout.png
 	$(ODB_PY) $(FLOW_DIR)/draw_layout.py $(BUILD_DIR)/13_global_route.odb $(ROOT)/runs/congestion.png --congestion
 
-# Hand-off views: SPEF and Liberty at SS and FF, LEF, netlist and SDC
+# Hand-off views: SPEF and Liberty at SS and FF, LEF and netlist
 views: $(BUILD_DIR)/views/$(DESIGN_TOP)_slow.lib $(BUILD_DIR)/views/$(DESIGN_TOP)_fast.lib
 
-$(BUILD_DIR)/views/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/final.odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/load.tcl $(FUNC_SDC) | $(LOG)
-	STAGE_INPUT=$< FLOW_CORNERS=$* CLOCK_TREE_BUILT=1 $(OPENROAD) $(FLOW_DIR)/views.tcl 2>&1 | tee $(LOG)/18_views_$*.log
+# write_timing_model keeps the input drivers, so the clock port's driver would
+# sit in every arc of the model (about 55 ps at SS). The views are written from
+# a copy of the functional constraints without set_driving_cell.
+VIEWS_SDC := $(BUILD_DIR)/views_func.sdc
+$(VIEWS_SDC): $(FUNC_SDC)
+	sed '/^set_driving_cell /d' $< > $@
+	! grep -n 'driving_cell' $@
+
+$(BUILD_DIR)/views/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/final.odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/load.tcl $(VIEWS_SDC) | $(LOG)
+	STAGE_INPUT=$< FUNC_SDC=$(VIEWS_SDC) FLOW_CORNERS=$* CLOCK_TREE_BUILT=1 $(OPENROAD) $(FLOW_DIR)/views.tcl 2>&1 | tee $(LOG)/18_views_$*.log
 
 # Own targets: clock gating, SLVT share and outline
 TARGETS_DB ?= $(BUILD_DIR)/final.odb
@@ -201,13 +209,15 @@ check_constraints: $(BUILD_DIR)/8_scan_stitch.odb $(FLOW_DIR)/check_constraints.
 	  STAGE_INPUT=$< CHECK_MODE=$$mode $(OPENROAD) $(FLOW_DIR)/check_constraints.tcl 2>&1 | tee $(LOG)/check_$$mode.log; \
 	done
 
+PIN_LIST := $(ROOT)/doc/pins.csv
 CHECK_FLOORPLAN = $(ODB_PY) $(FLOW_DIR)/check_floorplan.py --floorplan $(BUILD_DIR)/2_floorplan.odb \
-  --pins $(FLOW_DIR)/south_pins.txt --settings $(FLOW_DIR)/settings.mk --limits $(ROOT)/signoff/shiprock_are.limits.toml
+  --pins $(FLOW_DIR)/south_pins.txt --settings $(FLOW_DIR)/settings.mk --limits $(ROOT)/signoff/shiprock_are.limits.toml \
+  --pin-list $(PIN_LIST)
 
-check_floorplan: $(BUILD_DIR)/8_scan_stitch.odb $(FLOW_DIR)/check_floorplan.py
+check_floorplan: $(BUILD_DIR)/8_scan_stitch.odb $(FLOW_DIR)/check_floorplan.py $(PIN_LIST)
 	$(CHECK_FLOORPLAN) $< 2>&1 | tee $(LOG)/check_floorplan.log
 
-check_placed: $(BUILD_DIR)/9_detail_place.odb $(FLOW_DIR)/check_floorplan.py
+check_placed: $(BUILD_DIR)/9_detail_place.odb $(FLOW_DIR)/check_floorplan.py $(PIN_LIST)
 	$(CHECK_FLOORPLAN) --legal $< 2>&1 | tee $(LOG)/check_placed.log
 
 # The floorplan check must reject a copy whose south pins have two neighbours swapped
@@ -223,6 +233,22 @@ test_floorplan_check: $(BUILD_DIR)/8_scan_stitch.odb $(FLOW_DIR)/check_floorplan
 	grep "FAIL south pin order" $(LOG)/check_swapped_pins.log
 	grep "first difference" $(LOG)/check_swapped_pins.log
 	grep -q "FLOORPLAN CHECK FAIL" $(LOG)/check_swapped_pins.log
+
+# The pin list check must reject a copy of the list with two neighbouring bits swapped
+SWAPPED_BITS := $(ROOT)/tests/cases/pin_list_swapped_bits.txt
+test_pin_list_check: $(BUILD_DIR)/8_scan_stitch.odb $(FLOW_DIR)/check_floorplan.py $(PIN_LIST) $(SWAPPED_BITS)
+	mkdir -p $(BUILD_DIR)/cases
+	read first second < <(grep -v '^#' $(SWAPPED_BITS)); \
+	  awk -F, -v OFS=, -v a="$$first" -v b="$$second" '$$1 == a {$$1 = b; print; next} $$1 == b {$$1 = a; print; next} {print}' \
+	  $(PIN_LIST) > $(BUILD_DIR)/cases/pins_swapped_bits.csv
+	! $(CHECK_FLOORPLAN) --pin-list $(BUILD_DIR)/cases/pins_swapped_bits.csv $< > $(LOG)/check_pins_swapped_bits.log 2>&1
+	grep "FAIL pin list frame_data bits ascend west to east" $(LOG)/check_pins_swapped_bits.log
+	grep "frame_data\[10\] stands where bit 9 belongs" $(LOG)/check_pins_swapped_bits.log
+	grep -q "FLOORPLAN CHECK FAIL" $(LOG)/check_pins_swapped_bits.log
+
+# Pin list of the hand-off from the final database
+pin_table: $(BUILD_DIR)/final.odb $(FLOW_DIR)/write_pin_list.py
+	$(ODB_PY) $(FLOW_DIR)/write_pin_list.py $< $(PIN_LIST)
 
 # An OpenROAD script in the flow's environment (SCRIPT=..., STAGE_INPUT=...)
 run_script:
