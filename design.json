@@ -70,6 +70,7 @@
       "+test=staggered +seed=12",
       "+test=one_frame +seed=13",
       "+test=saturate +seed=14",
+      "+test=rescale +seed=17",
       "+test=registers +seed=15",
       "+test=resets +seed=16 +verilator+rand+reset+2 +verilator+seed+16"
     ],

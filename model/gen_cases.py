@@ -21,6 +21,9 @@ TARGET_STD = {"LSTM": 6144, "QUERY": 32, "SCORE": 512, "CONTEXT": 32, "VOCAB": 5
 SATURATE_VOCAB_RQ = 0xFFFF
 SATURATE_RANGE_STEP = 4
 
+RESCALE_SEED = 0x5C000000
+RESCALE_HITS = 2
+
 
 def array_rows():
     text = (ROOT / "rtl" / "are_pkg.sv").read_text()
@@ -101,6 +104,70 @@ def saturate_case(rows):
     return {**case, "tokens": tokens, "rq": [engine.rq[phase] for phase in model.PHASES]}
 
 
+def rescale_carry_hits(logits, target):
+    """Rescales of one log-sum-exp whose sum moves the score when bit 20 of s EXPT is wrong.
+
+    Counted only where partial-product row 12 has a one at bit 19 and row 14 a zero,
+    so that the first 3:2 compressor of rows 12 to 14 takes its carry into bit 20
+    from rows 12 and 13 alone. A wrong carry there moves the new sum by 16, which
+    logt usually rounds away.
+    """
+    expt = model.EXP_TABLE.tolist()
+
+    def log_prob(moved, delta):
+        m, s, z_target = model.NEG_INF, 0, model.NEG_INF
+        for v, z in enumerate(logits):
+            if z > m:
+                index = (z - m + 4) >> 3
+                s = ((s * expt[index]) >> 16 if index <= 255 else 0) + 65535
+                if v == moved:
+                    s += delta
+                m = z
+            else:
+                index = (m - z + 4) >> 3
+                s += expt[index] if index <= 255 else 0
+            if v == target:
+                z_target = z
+        return model.log_prob(m, s, z_target)
+
+    right = log_prob(-1, 0)
+    hits = 0
+    m, s = model.NEG_INF, 0
+    for v, z in enumerate(logits):
+        index = (abs(z - m) + 4) >> 3
+        e = expt[index] if index <= 255 else 0
+        if z > m:
+            if (e >> 12) & 1 and (s >> 7) & 1 and not ((e >> 14) & 1 and (s >> 5) & 1):
+                delta = -16 if (e >> 13) & 1 and (s >> 6) & 1 else 16
+                hits += log_prob(v, delta) != right
+            s = ((s * e) >> 16) + 65535
+            m = z
+        else:
+            s += e
+    return hits
+
+
+def case_rescale_hits(case, engine):
+    hits = 0
+    for step, trace in enumerate(engine.trace):
+        targets = {(word >> 16) & 7: word & 0xFFF for word in case["tokens"][step]}
+        for hyp in range(model.HYPS):
+            if trace["live"][hyp]:
+                hits += rescale_carry_hits([int(z) for z in trace["logits"][hyp]], targets[hyp])
+    return hits
+
+
+def rescale_case(rows):
+    # Search for a seed whose rescales test a compressor carry of the scorer's
+    # multiplier that the other cases never let reach a score word.
+    for seed in range(RESCALE_SEED, RESCALE_SEED + 256):
+        case = plain_case(2, 37, 0xFF, 2, seed, lambda hyp: 1)
+        _, engine = run_calibrated(case, rows)
+        if case_rescale_hits(case, engine) >= RESCALE_HITS:
+            return {**case, "rq": [engine.rq[phase] for phase in model.PHASES]}
+    raise SystemExit("gen_cases: no seed for the rescale case")
+
+
 def run_calibrated(case, rows):
     return model.run_case(case, rows, calibrate=choose_rq)
 
@@ -119,6 +186,7 @@ def build_cases(rows):
         _, engine = run_calibrated(case, rows)
         case["rq"] = [engine.rq[phase] for phase in model.PHASES]
     cases["saturate"] = saturate_case(rows)
+    cases["rescale"] = rescale_case(rows)
     return cases
 
 

@@ -1168,12 +1168,61 @@ module shiprock_are_tb;
     reg_check("idle, STEP", REG_STEP, 32'h0);
   endtask
 
+  // STEP_CYCLES must hold the last completed step's count while the next step runs.
+  // STEP is read on both sides of it, and a sample counts only when both agree.
+  bit step_watch_on = 1'b0;
+
+  task automatic watch_step_cycles();
+    logic [31:0] step_before;
+    logic [31:0] step_after;
+    logic [31:0] value;
+    logic [31:0] held;
+    int held_step;
+    int samples;
+    held_step = -1;
+    held = '0;
+    samples = 0;
+    while (step_watch_on) begin
+      repeat (random_range(STREAM_TEST, 100, 1500)) @(posedge clk);
+      if (!step_watch_on) begin
+        break;
+      end
+      reg_read(REG_STEP, step_before);
+      reg_read(REG_STEP_CYCLES, value);
+      reg_read(REG_STEP, step_after);
+      if (step_before != step_after) begin
+        continue;
+      end
+      samples++;
+      if (step_before == 0) begin
+        expect_equal("STEP_CYCLES before the first step of the run ends", value, 32'h0);
+      end else if (int'(step_before) == held_step) begin
+        expect_equal($sformatf("STEP_CYCLES read again while STEP is %0d", held_step), value, held);
+      end else if (value == 0) begin
+        report_error($sformatf("STEP_CYCLES is zero while STEP is %0d", step_before));
+      end
+      held_step = int'(step_before);
+      held = value;
+    end
+    $display("NOTE STEP_CYCLES sampled %0d times during the utterance", samples);
+    if (samples < 2 * case_steps) begin
+      report_error($sformatf("STEP_CYCLES sampled only %0d times in %0d steps", samples, case_steps));
+    end
+  endtask
+
   // FRAMES is programmed as 0 for one-frame cases, which the block uses as 1
   task automatic test_gapped(input string name, input bit inject_errors);
     load_case(name);
     set_gaps(40, 95, 3, 120);
     frame_extra = 1'b1;
-    run_case(name, inject_errors, case_frames == 1 ? 32'h0 : 32'(case_frames), 32'(case_vocab));
+    step_watch_on = 1'b1;
+    fork
+      begin
+        run_case(name, inject_errors, case_frames == 1 ? 32'h0 : 32'(case_frames), 32'(case_vocab));
+        step_watch_on = 1'b0;
+      end
+      watch_step_cycles();
+    join
     $display("FIGURE cycles %0d", score_last_cycle - start_cycle);
   endtask
 
@@ -1646,6 +1695,7 @@ module shiprock_are_tb;
       "staggered": test_gapped("staggered", 1'b1);
       "one_frame": test_gapped("one_frame", 1'b1);
       "saturate": test_gapped("saturate", 1'b0);
+      "rescale": test_gapped("rescale", 1'b0);
       "small": test_gapped("small", 1'b0);
       "registers": test_registers();
       "resets": test_resets();

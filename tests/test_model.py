@@ -298,7 +298,7 @@ def test_frame_stream_layout():
 
 # whole cases
 
-@pytest.mark.parametrize("name", ["small", "staggered", "one_frame", "one_live", "saturate"])
+@pytest.mark.parametrize("name", ["small", "staggered", "one_frame", "one_live", "saturate", "rescale"])
 def test_rows_agree(name):
     case, _, expected = load_case(name)
     for rows in (3, 4, 5):
@@ -436,9 +436,34 @@ def test_saturate_case():
     assert sum(steps) < INT32_MIN and wrapped > 0
 
 
+def test_rescale_case():
+    case, _, expected = load_case("rescale")
+    words, engine = model.run_case(case, 4)
+    assert words == expected
+    assert gen_cases.case_rescale_hits(case, engine) >= gen_cases.RESCALE_HITS
+
+
+def test_rescale_hits_need_a_one_in_row_12():
+    # the only rescale of a nonzero sum meets s = 65,562, whose bit 7 is zero
+    assert gen_cases.rescale_carry_hits([0, -2000, 8], 0) == 0
+    assert gen_cases.rescale_carry_hits([0], 0) == 0
+
+
+@pytest.mark.parametrize("name", ["small", "staggered", "one_frame", "one_live", "rescale"])
+def test_live_exponent_sums_stay_above_a_table_entry(name):
+    # The frame at the maximum adds EXPT(0) = 65,535, so no live sum is below it.
+    case, _, _ = load_case(name)
+    _, engine = model.run_case(case, 4)
+    assert model.EXP_TABLE[0] == 65535
+    for trace in engine.trace:
+        live = trace["live"]
+        assert (trace["total"][live] >= 65535).all()
+        assert (trace["total"][~live] == 0).all()
+
+
 def test_case_expectations_in_files():
     counts = {"workload": 8, "short": 8, "partial": 2, "one_live": 1, "staggered": 8, "one_frame": 4,
-              "saturate": 2, "small": 8}
+              "saturate": 2, "small": 8, "rescale": 8}
     for name, count in counts.items():
         case, rows, expected = load_case(name)
         assert len(expected) == count and rows in (3, 4, 5)
