@@ -6,13 +6,17 @@ export TMPDIR := /tmp
 
 CONFIG  := signoff/shiprock_are.toml
 FLOW    := $(MAKE) --no-print-directory -f flow/Makefile
-SIGNOFF := signoff run $(CONFIG) -j 8
+JOBS    ?= 8
+SIGNOFF := signoff run $(CONFIG) -j $(JOBS)
 PLACED  := build/flow/8_scan_stitch.odb
 SYNTH   := build/flow/1_synth.v
 
-.PHONY: ci cases test-model bench xcheck place floorplan-check early signoff views clean scan-shift scan-shift-bad own power power-bad
+.PHONY: ci cases test-model bench synth xcheck place floorplan-check early signoff views clean scan-shift scan-shift-bad own power power-bad
 
-ci: test-model bench place floorplan-check early xcheck
+# The RTL checks of the sign-off command run beside synthesis and placement, and
+# the four-state check beside placement, so the flow sets the pace.
+ci:
+	$(MAKE) --no-print-directory -j 4 --output-sync=target test-model bench place floorplan-check early xcheck
 
 # reference model and case files
 cases:
@@ -26,20 +30,21 @@ bench:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench
 
 # four-state reset check on the synthesized netlist
-xcheck: $(SYNTH)
+xcheck: synth
 	python3 tests/xcheck/xcheck.py --work build/xcheck $(SYNTH)
 	! python3 tests/xcheck/xcheck.py --work build/xcheck_bad tests/cases/xcheck_bad_top.v > build/xcheck_bad.log 2>&1
 	grep -q "XCHECK FAIL" build/xcheck_bad.log
 
-$(SYNTH):
+synth:
 	$(FLOW) synth
 
-# flow through global placement, with its constraint checks
-place:
+# flow through global placement, with its constraint and floorplan checks
+place: synth
 	$(FLOW) ci
 
-floorplan-check:
-	$(FLOW) check_floorplan test_floorplan_check
+# the floorplan check itself ran in place
+floorplan-check: place
+	$(FLOW) test_floorplan_check
 
 early: place
 	$(SIGNOFF) --early $(PLACED) --out build/signoff/ci_early

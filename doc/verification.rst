@@ -181,6 +181,8 @@ saturate    1     4      0x03   10    9                  2      Score saturation
                                                                  flag
 small       3     11     0xFF   2     1                  8      Cheap case for reset and
                                                                  back-pressure runs
+rescale     2     37     0xFF   2     1                  8      Rescales whose exact product reaches
+                                                                 the score words
 =========== ===== ====== ====== ===== ================== ====== ======================================
 
 In the saturate case hypothesis 0 takes a target whose logit is -32,768 while the
@@ -190,6 +192,15 @@ ten steps a plain 32-bit sum would have wrapped to about +1,533. Hypothesis 1 ta
 token 4, which is not below ``V``, in step 4, and its word carries the token-range flag.
 The generator searches the seed from ``0x5A700000`` upwards until hypothesis 0 has
 logits at both ends of Q7.8 in every step.
+
+The rescale case is there for the scorer's rescale product ``s EXPT``, which goes
+through a tree of 3:2 compressors. An error of one carry in the upper partial products
+moves the new sum by 16, and ``logt`` keeps only nine bits of a sum of at least 65,535,
+so in the other cases such an error almost never reaches a score word. The generator
+searches the seed from ``0x5C000000`` upwards until at least two rescales have a one in
+partial-product row 12 and a zero in row 14 at bit 19, so that the first compressor of
+rows 12 to 14 takes its carry into bit 20 from rows 12 and 13 alone, and the score
+changes when that carry is wrong. None of the other cases has such a rescale.
 
 Model tests
 -----------
@@ -202,8 +213,10 @@ beats at 4 rows and ``V = 4096``) and the position of sample weights, biases, em
 bytes and padding at 3, 4 and 5 rows against the formulas of the interface document.
 Every case with a small vocabulary is run at 3, 4 and 5 rows, and three cases are also
 recomputed by plain per-hypothesis loops that take the weights from the hash instead of
-the stream. A last test regenerates all case files into a temporary folder and compares
-them with the committed ones.
+the stream. The rescale case is checked for its two rescales, and five cases for exponent
+sums of at least 65,535 for every live hypothesis and zero for every dead one. A last
+test regenerates all case files into a temporary folder and compares them with the
+committed ones.
 
 Testbench runs
 --------------
@@ -235,6 +248,12 @@ Every run also checks the following, from the first reset on:
   the number of steps and STEP_CYCLES is not zero.
 * A watchdog ends a run that stops making progress, with the counts of beats, tokens
   and score words reached.
+
+The gapped runs (one_live, staggered, one_frame, saturate and rescale) also read STEP,
+STEP_CYCLES and STEP again every 100 to 1,500 core cycles while the utterance runs.
+Where both STEP reads agree, STEP_CYCLES must read 0 until the first step has ended and
+must then keep its value for as long as STEP does, because it holds the last completed
+step. A run with fewer than two such samples per step fails.
 
 The last line of a run is ``BENCH PASS`` or ``BENCH FAIL`` with the number of errors and
 the first one. The throughput runs print ``FIGURE step_cycles`` and
@@ -295,6 +314,10 @@ workload's length.
      - Case saturate (ten steps) with gaps and FRAMES written as 0. The saturation and
        token-range flags
      - 472,000
+   * - rescale
+     - ``+test=rescale +seed=17``
+     - Case rescale with gaps
+     - 96,000
    * - registers
      - ``+test=registers +seed=15``
      - Reset values, unmapped and read-only addresses, field widths, write-1-to-clear,
@@ -325,20 +348,42 @@ workload's length.
 Mutants and coverage
 --------------------
 
-``signoff run --only mutants`` caught enough mutants to pass, and
-left these survivors, each a known gap of the bench:
+``signoff run --only mutants`` draws 30 mutants over all modules and 20 more in control
+logic, and each must make some run fail. Four of the first draw survived the bench of
+run full-pass. Two of them are now caught, and the other two change no output under any
+input, for the reasons below.
 
-* ``score_en_q`` of the score port held at 1. It only keeps the score skid's clock gate
-  open, so no port shows it. The power runs are the only place it costs anything.
-* One bit of the scorer's rescale compressor tree. The cases never reach sums whose
-  upper partial products carry there.
-* ``divisor == 0`` with one bit stuck. A zero sum only occurs for a dead hypothesis,
-  whose weights never reach a score.
-* ``step_end`` held at 1 in the STEP_CYCLES logic. The register then reloads from the
-  cycle counter in every cycle, but that counter's clock gate closes when the step
-  ends, so the figure still holds still and differs from the right one by at most a
-  cycle. The bench bounds STEP_CYCLES and reads it twice, and neither shows it. Only an
-  exact expected cycle count would, and the specification gives none.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Survivor
+     - Outcome
+   * - ``are_seq_ports``: ``score_en_q`` held at 1
+     - Equivalent. The score skid's gate opens on ``score_en_q``, ``emit_go`` or reset,
+       and ``score_en_q`` is the registered form of "emission running or a word queued"
+       in the cycle before. So whenever the gate is closed the emission is idle, the
+       queue is empty and ``score_valid`` is low, and every flop behind the gate would
+       load the value it already holds: nothing is pushed or popped, so the index,
+       pointers and queue words hold, and the count and valid bit stay zero. Keeping
+       the gate open costs clock power in idle and shows at no port.
+   * - ``are_scorer``: one bit of the rescale compressor tree inverted (row 13 into
+       the carry of rows 12 to 14, bit 19)
+     - Caught by run rescale, whose case was searched for this carry as described
+       under Cases.
+   * - ``are_normalizer``: ``divisor[13]`` stuck at 0 in ``divisor == 0``
+     - Equivalent. The compare then also holds for a sum of exactly 8,192. The frame at
+       a live hypothesis' maximum has index ``(m - s + 4) >> 3 = 0`` and adds
+       ``EXPT(0) = 65,535``, so a live sum is at least 65,535. A dead hypothesis has its
+       score slots stored as zero and its maximum at -32,768, so every index falls
+       outside the table and its sum is 0. The largest sum, 256 x 65,535, is below
+       2^24, so the sum never wraps, and no input gives 8,192.
+   * - ``are_seq``: ``step_end`` held at 1 in the STEP_CYCLES logic
+     - Caught by every gapped run. STEP_CYCLES then follows the cycle counter while a
+       step runs, and the reads of STEP_CYCLES during the utterance see it move.
+
+The specification gives no exact cycle count for a step, so the bench still bounds
+STEP_CYCLES from the throughput rule instead of comparing it with a number.
 
 ``signoff run --only coverage`` passed the 90% line and branch bars with the ten runs.
 In run full-pass the figures were 99.7% of lines, 98.0% of branches, and 86.7% of the
