@@ -253,7 +253,7 @@ The gapped runs (one_live, staggered, one_frame, saturate and rescale) also read
 STEP_CYCLES and STEP again every 100 to 1,500 core cycles while the utterance runs.
 Where both STEP reads agree, STEP_CYCLES must read 0 until the first step has ended and
 must then keep its value for as long as STEP does, because it holds the last completed
-step. A run with fewer than two such samples per step fails.
+step. A run with fewer samples than twice its number of steps fails.
 
 The last line of a run is ``BENCH PASS`` or ``BENCH FAIL`` with the number of errors and
 the first one. The throughput runs print ``FIGURE step_cycles`` and
@@ -349,9 +349,9 @@ Mutants and coverage
 --------------------
 
 ``signoff run --only mutants`` draws 30 mutants over all modules and 20 more in control
-logic, and each must make some run fail. Four of the first draw survived the bench of
-run full-pass. Two of them are now caught, and the other two change no output under any
-input, for the reasons below.
+logic, and each must make some run fail. Four of the first draw survived the ten runs
+of run full-pass. Two of them are now caught, and the other two change no output under
+any input, for the reasons below.
 
 .. list-table::
    :header-rows: 1
@@ -385,9 +385,12 @@ input, for the reasons below.
 The specification gives no exact cycle count for a step, so the bench still bounds
 STEP_CYCLES from the throughput rule instead of comparing it with a number.
 
-``signoff run --only coverage`` passed the 90% line and branch bars with the ten runs.
-In run full-pass the figures were 99.7% of lines, 98.0% of branches, and 86.7% of the
-mutants (100% in control logic).
+``signoff run --only coverage`` holds the runs to the 90% line and branch bars. In run
+full-pass the figures were 99.7% of lines, 98.0% of branches, and 86.7% of the mutants
+(100% in control logic). With the eleven runs of commit 3bc1032 (``signoff run --only
+lock,design,bench,mutants,coverage``) the mutants check caught 28 of 30 (93.3%) and 20
+of 20 in control logic, the two survivors being the equivalent ones above, and coverage
+was 99.7% of lines and 98.0% of branches.
 
 Netlist checks
 --------------
