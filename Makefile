@@ -11,12 +11,12 @@ SIGNOFF := signoff run $(CONFIG) -j $(JOBS)
 PLACED  := build/flow/8_scan_stitch.odb
 SYNTH   := build/flow/1_synth.v
 
-.PHONY: ci cases test-model bench synth xcheck place floorplan-check early signoff views clean scan-shift scan-shift-bad own power power-bad
+.PHONY: ci cases test-model bench synth xcheck place place-checks floorplan-check early signoff views clean scan-shift scan-shift-bad own power power-bad
 
 # The RTL checks of the sign-off command run beside synthesis and placement, and
-# the four-state check beside placement, so the flow sets the pace.
+# the checks of the placed design beside each other, so the flow sets the pace.
 ci:
-	$(MAKE) --no-print-directory -j 4 --output-sync=target test-model bench place floorplan-check early xcheck
+	$(MAKE) --no-print-directory -j 4 --output-sync=target test-model bench place-checks floorplan-check early xcheck
 
 # reference model and case files
 cases:
@@ -38,11 +38,14 @@ xcheck: synth
 synth:
 	$(FLOW) synth
 
-# flow through global placement, with its constraint and floorplan checks
+# flow through global placement and scan stitching
 place: synth
+	$(FLOW) stitch
+
+# constraint and floorplan checks of the placed design
+place-checks: place
 	$(FLOW) ci
 
-# the floorplan check itself ran in place
 floorplan-check: place
 	$(FLOW) test_floorplan_check
 
