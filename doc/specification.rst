@@ -444,6 +444,52 @@ by leaf of the tree, keeping its flops, its ports and its last flop, so that nei
 on a chain share a clock arrival. In shift mode both clocks run at 10 ns, and the tester
 drives both resets in step with them, since ``scan_mode`` bypasses the synchronizers.
 
+Clock tree
+----------
+
+The core clock reaches about 9,900 flops and the eight macros, and the configuration
+clock 79 flops. Almost every flop sits behind a clock gate, so the tree is planned around
+the gates rather than the flops. The plan below is built by ``flow/clock_gates.py`` and
+``flow/cts.tcl``, which find gates, flops and memories by query.
+
+Synthesis gives each enable one gate, and a gate then clocks up to 248 flops spread over
+90 um. With a subtree below every gate, gated flops hung one level below the ungated flops
+and the gates, and register skew reached 283 ps. Instead, each gate is cloned by location
+before the tree is built. The flops of a gate are split into compact groups, and every
+group gets its own copy of the gate (same enable and test enable) at its centre, so each
+gated net is one short leaf without buffers. The gates, the ungated flops and the
+memories' clock pins are then the sinks of one register tree per clock.
+
+=============================== ===================================================
+Item                            Plan
+=============================== ===================================================
+Gate clones                     at most 16 flops and 24 um (half perimeter) each,
+                                ``ICGx4`` in LVT, at the centre of their flops
+Register tree                   H-tree from the clock port, ``BUFx12`` root,
+                                ``BUFx4``, ``BUFx8`` and ``BUFx12`` in LVT
+Leaves                          at most 20 sinks within 40 um
+Ungated flops                   one ``BUFx4`` ahead of each leaf's ungated flops,
+                                matching the gate's delay
+Leaf balance                    a ``BUFx2`` delay ahead of each leaf that is more
+                                than 15 ps early, in up to four rounds
+Memories                        on the register tree at the gates' level
+Layers                          M4 to M7, sized for M5 wire
+Insertion delay, core clock     about 480 ps at SS
+Register skew, core clock       at most 80 ps at SS
+Port registers                  within 47 ps (5% of the period) of the mean
+                                arrival at every corner
+Clock-pin slew                  at most 60 ps at TT
+=============================== ===================================================
+
+The memories sit at the level of the gates, about 40 ps ahead of the gated flops. Their
+read paths, which are the tightest in the frame store, gain that time, and their input
+paths lose it, which they can afford. The gate enables are captured at the leaves too, so
+an enable path loses only the delay of one gate, against 220 ps with a subtree below
+every gate. Every gate enable is a timed path of its own: the enables of the port skid
+gates come from the valid and ready pins through one level of logic, and the reset
+synchronizer drives the enable of every gate (see Clock gates in reset), through a
+buffer tree that repair builds.
+
 Floorplan
 ---------
 

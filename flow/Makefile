@@ -106,8 +106,12 @@ $(BUILD_DIR)/9_detail_place.odb: $(BUILD_DIR)/8_scan_stitch.odb $(FLOW_DIR)/deta
 POST_CTS_ENV = FLOW_CORNERS="slow fast" SCAN_EN_FREE=1
 ROUTED_ENV   = $(POST_CTS_ENV) CLOCK_TREE_BUILT=1
 
+# Clock gates cloned beside their flops
+$(BUILD_DIR)/10_clock_gates.odb: $(BUILD_DIR)/9_detail_place.odb $(FLOW_DIR)/clock_gates.py | $(LOG)
+	$(ODB_PY) $(FLOW_DIR)/clock_gates.py $< $@ 2>&1 | tee $(LOG)/10_clock_gates.log
+
 # Clock tree and repair
-$(BUILD_DIR)/10_cts.odb: $(BUILD_DIR)/9_detail_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/load.tcl $(FUNC_SDC) | $(LOG)
+$(BUILD_DIR)/10_cts.odb: $(BUILD_DIR)/10_clock_gates.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/load.tcl $(FUNC_SDC) | $(LOG)
 	$(STAGE_ENV) $(POST_CTS_ENV) $(OPENROAD) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(LOG)/10_cts.log
 
 # Scan chains in clock leaf order
@@ -180,7 +184,8 @@ CTS_DB ?= $(BUILD_DIR)/final.odb
 clock_tree_report: $(CTS_DB) $(FLOW_DIR)/report_clock_tree.tcl $(FLOW_DIR)/load.tcl $(FUNC_SDC) | $(LOG)
 	STAGE_INPUT=$< REPORT=$(BUILD_DIR)/clock_tree.rpt $(OPENROAD) $(FLOW_DIR)/report_clock_tree.tcl 2>&1 | tee $(LOG)/clock_tree.log
 
-# The clock report must stop when a register clock pin has no arrival
+# The clock report must stop when a register clock pin has no arrival, and
+# when the skew is over the budget
 STOPPED_CLOCK := $(ROOT)/tests/cases/clock_tree_stopped_clock.sdc
 test_clock_tree_report: $(CTS_DB) $(FLOW_DIR)/report_clock_tree.tcl $(STOPPED_CLOCK) | $(LOG)
 	mkdir -p $(BUILD_DIR)/cases
@@ -188,6 +193,9 @@ test_clock_tree_report: $(CTS_DB) $(FLOW_DIR)/report_clock_tree.tcl $(STOPPED_CL
 	  > $(LOG)/case_stopped_clock.log 2>&1
 	grep -A1 "^1 register and macro clock pins without a propagated arrival" $(BUILD_DIR)/cases/stopped_clock.rpt
 	grep -q "no propagated arrival" $(LOG)/case_stopped_clock.log
+	! STAGE_INPUT=$< CLOCK_SKEW_BUDGET=1 REPORT=$(BUILD_DIR)/cases/skew_budget.rpt $(OPENROAD) $(FLOW_DIR)/report_clock_tree.tcl \
+	  > $(LOG)/case_skew_budget.log 2>&1
+	grep -q "^register skew clk .* budget 1 ps  FAIL" $(BUILD_DIR)/cases/skew_budget.rpt
 
 # Placed timing at SS
 timing: $(BUILD_DIR)/9_detail_place.odb

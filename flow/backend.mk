@@ -1,5 +1,10 @@
 # Flow settings for shiprock_are from the clock tree on, by stage
 
+# Clock gates
+export GATE_FANOUT         = 16
+export GATE_DIAMETER       = 24
+export GATE_MASTER         = ICGx4_ASAP7_75t_L
+
 # Clock tree
 export CTS_WIRE_LAYER      = M5
 export CTS_ROOT_BUFFER     = BUFx12_ASAP7_75t_L
@@ -7,14 +12,21 @@ export CTS_BUFFERS         = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75
 export CTS_CLUSTER_SIZE    = 20
 export CTS_CLUSTER_DIAMETER = 40
 export CTS_FLAGS           = -balance_levels -no_insertion_delay -dont_use_dummy_load
+export CTS_MATCH_BUFFER    = BUFx4_ASAP7_75t_L
+export CTS_DELAY_BUFFER    = BUFx2_ASAP7_75t_L
+export CTS_BALANCE_ROUNDS  = 4
+export CTS_BALANCE_TOLERANCE = 15
 # A leaf buffer of the memories' clocks lands between macros, further from a
 # free site than the default search reaches.
+export CLOCK_SKEW_BUDGET   = 80
 export CTS_MAX_DISPLACEMENT = 1000 400
 export SETUP_MARGIN        = 0
 export HOLD_MARGIN         = 10
 export HOLD_BUFFER_PERCENT = 5
 
 # Global route
+export GRT_SETUP_MARGIN = 10
+export GRT_SLEW_MARGIN  = 20
 export GRT_ADJUST_M2    = 0.5
 export GRT_ADJUST_M3    = 0.35
 export GRT_ADJUST_UPPER = 0.2

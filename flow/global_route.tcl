@@ -12,18 +12,21 @@ global_route -congestion_iterations 50 -verbose \
 
 # Timing with routed parasitics
 estimate_parasitics -global_routing
+reread_constraints
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
 # Repair
-# The cells that repair adds or resizes are legalized and their nets routed again.
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+# The cells that repair adds or resizes are legalized and their nets routed
+# again. Setup is repaired to a margin here, since extraction moved the worst
+# endpoints by up to 16 ps from their global-route figures in the last run.
+global_route -start_incremental
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
 check_placement -verbose
-global_route -start_incremental
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/11_congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max

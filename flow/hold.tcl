@@ -2,6 +2,7 @@
 source $::env(FLOW_DIR)/load.tcl
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
+reread_constraints
 report_worst_slack -min
 report_tns -min
 

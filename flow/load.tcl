@@ -35,6 +35,22 @@ if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)} {
   unset_case_analysis [get_ports scan_en]
 }
 
+# Fanout limit of the flow
+# Two nets of 73 and 90 loads met the slew limit with estimated parasitics and
+# missed it at FF once extracted, over 1.6 kohm of M2 and M3 wire. The flow
+# splits every net above this fanout. The limit is the flow's, not the SDC's.
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+
+# Constraints again once parasitics exist
+# The port budgets count from the mean clock arrival, which the SDC takes when
+# it is read. Read before any parasitics, it sits several ps off sign-off's.
+proc reread_constraints {} {
+  read_sdc $::env(FUNC_SDC)
+  if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)} {
+    unset_case_analysis [get_ports scan_en]
+  }
+}
+
 # Supplies
 # Every cell, new buffers too, must have both supply pins on their nets. Cells
 # touch the rails only once they are legal, so before that only the grid's own

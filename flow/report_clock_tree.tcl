@@ -3,6 +3,7 @@
 set ::env(FLOW_CORNERS) slow
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
 
 # Clock pins of registers and macros
@@ -58,6 +59,9 @@ foreach clock [all_clocks] {
     puts $report [format "%-8s %-10s %6d %9.1f %9.1f %9.1f %9.1f" $name $kind [llength $pins] \
       [lindex $earliest 0] [expr {$sum / [llength $pins]}] [lindex $latest 0] \
       [expr {[lindex $latest 0] - [lindex $earliest 0]}]]
+    if {$kind eq "registers"} {
+      set skew($name) [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+    }
     if {$kind eq "all"} {
       lappend extremes [format "%-8s earliest %8.1f %s" $name {*}$earliest] [format "%-8s latest   %8.1f %s" $name {*}$latest]
     }
@@ -66,6 +70,16 @@ foreach clock [all_clocks] {
 puts $report ""
 puts $report [join $extremes "\n"]
 puts $report [format "\n%d register and macro clock pins without a propagated arrival" [llength $missing]]
+
+# Register skew against the plan's budget
+set over {}
+foreach name [array names skew] {
+  set verdict [expr {$skew($name) <= $::env(CLOCK_SKEW_BUDGET) ? "PASS" : "FAIL"}]
+  puts $report [format "register skew %-8s %7.1f ps, budget %s ps  %s" $name $skew($name) $::env(CLOCK_SKEW_BUDGET) $verdict]
+  if {$verdict eq "FAIL"} {
+    lappend over $name
+  }
+}
 foreach pin [lrange $missing 0 9] {
   puts $report "  $pin"
 }
@@ -78,6 +92,9 @@ report_clock_skew -hold -digits 1 >> $::env(REPORT)
 set file [open $::env(REPORT)]
 puts [read $file]
 close $file
+if {[llength $over]} {
+  utl::error FLOW 43 "register skew of [join $over {, }] over the budget of $::env(CLOCK_SKEW_BUDGET) ps, see $::env(REPORT)"
+}
 if {[llength $missing]} {
   utl::error FLOW 41 "[llength $missing] register clock pins have no propagated arrival, see $::env(REPORT)"
 }

@@ -54,5 +54,8 @@ export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export TOP_SUPPLY_LAYER      = M9
 
+# Repair
+export MAX_FANOUT      = 32
+
 # Placement
 export PLACE_DENSITY   = 0.62
