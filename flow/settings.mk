@@ -2,7 +2,7 @@
 
 export DESIGN_TOP      = shiprock_are
 export PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
-export THREADS         = 8
+export THREADS         = 12
 
 # Libraries
 export TECH_LEF        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
