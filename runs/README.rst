@@ -80,10 +80,22 @@ macros aside). Commits are those of the RTL and flow that the run used.
      - 0 router markers, 0 DRC violations
      - 73,906 synthesized, 76,662 placed
      - 10,777 um2 (placed)
+   * - clock-plan
+     - 209b59d
+     - global route (global-route parasitics)
+     - -12.2
+     - -0.09
+     - -4.8 after 2,418 and 247 hold buffers
+     - 0
+     - n/a
+     - 77,425 instances legalized
+     - not read
 
-Slack in the last two rows is sign-off's, from extracted parasitics at each corner.
+Slack in the full-pass rows is sign-off's, from extracted parasitics at each corner.
 
 Records: ``first-placement.rst``, ``first-cts-attempt.rst``, ``clock-tree.rst``,
+``clock-plan.rst`` (cloned gates and the balanced register tree), ``rows.rst`` (3 against 4
+array rows),
 ``full-pass.rst`` (both full-pass runs), with worst paths in ``full-pass-paths.txt`` and
 ``full-pass-eco-paths.txt``. The databases of run full-pass are read again in
 ``margins.rst`` (slack from stage to stage, and the margins), ``fast-slew.rst`` (slew
