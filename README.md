@@ -8,14 +8,15 @@ INT8 multiply-accumulate lanes. It is one flat ASAP7 block with eight SRAM macro
 for 943 ps at SS (0.63 V, 100 C) with two-level clock gating and operand isolation.
 
 **Status: not signed off.** The full-size design has gone through the whole flow, to a
-routed, filled GDS with hand-off views, and through every sign-off check. All checks
-pass except timing (setup -2.1 ps on one path, hold up to -15.9 ps at FF), the clock
-checks (port-register skew and clock-pin slew) and data slew on 47 pins, and the placed
-cell count is 47% over the plan. The RTL is frozen at commit a6ee6ca. The figures below
-come from run full-pass-eco (flow of commit 09bd674, with the threshold-swap ECO),
-recorded in `runs/full-pass.rst`. `make signoff` has not yet been run end to end in one
-go from a clean checkout: its stages were run one after another in this checkout's build
-folder, and the CI target was run from a clean clone.
+routed, filled GDS with hand-off views, and through every sign-off check. The figures in
+the table come from run full-pass-eco (RTL of a6ee6ca, flow of commit 09bd674, with the
+threshold-swap ECO), recorded in `runs/full-pass.rst`, unless a row names another run.
+Since that run the RTL has changed once, for a measured reason: the array's lane
+broadcast gates now follow the live mask (design review case 17), and the RTL is frozen
+again at commit 1eb1f10. The clock tree has been rebuilt around cloned clock gates
+(`runs/clock-plan.rst`: register skew 62 ps at global route, against 260 ps). These
+changes have not yet been through detailed routing and sign-off, and `make signoff` has
+not yet completed end to end in one go from a clean checkout.
 
 ![Routed layout, M3 to M7](runs/layout.png)
 
@@ -27,7 +28,7 @@ folder, and the CI target was run from a clean clone.
 | Step cycles, 64 frames, 512 entries | 73,500 | 67,192 | bench run short |
 | Scores bit-exact against the model | all runs | 10 of 10 runs, RTL and both netlists | sign-off bench, gatesim |
 | Line and branch coverage | 90% | 99.7%, 98.0% | sign-off coverage |
-| Mutants caught | 85% and 70% | 86.7% and 100%, 4 survivors in doc/verification.rst | sign-off mutants |
+| Mutants caught | 85% and 70% | 93.3% and 100%, 2 survivors shown equivalent in doc/verification.rst | sign-off mutants, bench of 3bc1032 on the RTL of a6ee6ca |
 | Cells | about 52,000 placed | 73,906 synthesized, 76,662 placed (open) | sign-off size, placement |
 | Starting utilization | 54% | 54.0% at the floorplan, 57.1% routed | flow floorplan, sign-off placement |
 | Outline | about 2:1 | die 316.6 x 159.8 um (1.98:1) | `flow/check_targets.py` |
@@ -101,9 +102,11 @@ give the causes. The main ones:
   hold by up to 15.9 ps at FF on frame-port and scan inputs. Hold needs a routed ECO
   that inserts buffers and routes only the nets it touches; the first attempt left the
   router seeing the whole block as unrouted (`runs/full-pass.rst`).
-- The clock tree keeps the clock gates at the level of the ungated flops and hangs each
-  gated net a level below, so port registers spread up to 146 ps around the mean
-  arrival, against 47 ps allowed, and some gated leaves have slow edges.
+- In run full-pass-eco the clock tree kept the clock gates at the level of the ungated
+  flops and hung each gated net a level below, so port registers spread up to 146 ps
+  around the mean arrival, against 47 ps allowed. The new tree (`runs/clock-plan.rst`)
+  keeps every register within 37 ps of the mean at global route, still to be confirmed
+  on extracted parasitics at every corner.
 - 76,662 placed cells against about 52,000 planned, with the array rows kept at 4.
 - Data slew: 47 pins at FF over the 320 ps limit.
 
