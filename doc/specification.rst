@@ -8,9 +8,10 @@ teacher-forced, so every live hypothesis advances one token per decoder step and
 pass over the decoder weights serves all eight. The block is one flat level on ASAP7,
 closed at 943 ps at the SS corner (0.63 V, 100 C), with hold also met at FF.
 
-The RTL that this document describes is frozen at commit a6ee6ca. A later change to
-the logic is made as an ECO on the frozen design, so that the frozen RTL and scripts
-still rebuild its database.
+The RTL that this document describes is frozen at commit 1eb1f10. It was first frozen
+at a6ee6ca and reopened once, for the lane broadcast gates of design review case 17,
+whose reason is a measured power figure. A later change to the logic is made as an ECO
+on the frozen design, so that the frozen RTL and scripts still rebuild its database.
 
 Ports, word formats, the register map and the weight-stream order are in the
 interface document (SHIPROCK-ARE interface). This document gives the decoder, its
