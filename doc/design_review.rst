@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and
 the plan, and who worked concrete cases through it by hand. A second reading of the plan
-and the requirements added cases 13 to 16. Nothing was run in either review. Case 17
-comes from the power figures of run full-pass-eco. Each row gives the failing case, its
+and the requirements added cases 13 to 16. Nothing was run in either review. Cases 17
+to 26 come from a reading of runs full-pass and full-pass-eco. Each row gives the failing case, its
 severity, the fix taken into the specification, and the test or run that covers it.
 Bench runs are named as in the verification document.
 
@@ -147,3 +147,72 @@ Bench runs are named as in the verification document.
        It opens once more after the hypothesis ends, to load zero, and then stays
        closed, so a dead lane keeps zero operands and its registers take no clock edges.
      - Power runs full, partial and idle on the next routed database
+   * - 18
+     - The clock gates of synthesis drove up to 248 flops each through a subtree of
+       their own, so gated flops hung a level below the gates and the ungated flops.
+       Register skew was 260 ps at SS, port registers spread up to 146 ps around the
+       mean arrival against 47 ps, and one gated leaf had 192 ps edges at TT.
+     - serious
+     - Gates cloned by location, at most 16 flops within 24 um each, on one register
+       tree per clock with matched ungated flops and balanced leaves (Clock tree in the
+       specification). Skew budget 80 ps at SS in the clock report.
+     - Run clock-plan (62 ps at global route), sign-off clocks on run closure-1
+   * - 19
+     - Setup and hold margins were 0 and 10 ps, and global route and extraction then
+       took 28 ps of setup and 16 ps of hold at FF. The port budgets were also set from
+       the mean clock arrival before any parasitics existed.
+     - moderate
+     - The constraints are read again once parasitics exist, global route repairs inside
+       its incremental route to a setup margin of 10 ps, and hold is repaired there at
+       both corners (``runs/margins.rst``).
+     - Run clock-plan, sign-off slack on run closure-1
+   * - 20
+     - The routed ECO could only swap threshold flavours, so the last hold misses on
+       port inputs could not be repaired after routing.
+     - moderate
+     - A routed ECO stage that inserts and sizes buffers and routes only the nets it
+       touched.
+     - ``runs/eco-buffer.rst``
+   * - 21
+     - The frame-store read select missed setup by 28 ps before the threshold swap. Its
+       select registers were clocked 132 ps after the capture registers, three buffer
+       levels below their gate.
+     - moderate
+     - The new tree puts every register within 62 ps, and the select and capture
+       registers one gate below their leaves (``runs/frame-read-path.rst``).
+     - Sign-off slack on run closure-1
+   * - 22
+     - Two nets of 73 and 90 loads (a bank-select bit and a reset branch) had 1.6 kohm of
+       M2 and M3 wire and broke the 320 ps slew limit at FF, where pin capacitance is
+       higher, while global-route estimates showed 242 to 272 ps.
+     - moderate
+     - The flow holds every net to a fanout of 32 and repairs slew with a 20 ps margin at
+       global route (``runs/fast-slew.rst``).
+     - Sign-off electrical on run closure-1
+   * - 23
+     - The array rows were kept at 4 for the bench's run time, not for a design reason.
+     - minor
+     - Measured at 3 and 4 rows through placement: 3 rows save 6,415 cells but raise
+       partial load to 55.1% of full load, so 4 rows stay (``runs/rows.rst``).
+     - Run rows
+   * - 24
+     - Four mutants survived: the score gate's enable held open, one carry of the
+       scorer's rescale multiplier, a stuck step end and a stuck bit of a zero test.
+     - minor
+     - A rescale case and STEP_CYCLES reads catch two. The other two cannot change any
+       output, as the verification document shows.
+     - Sign-off mutants
+   * - 25
+     - ``make signoff`` had never run end to end in one go from a clean checkout.
+     - moderate
+     - Run from a clean clone with the build folder under ``/var/cache``, nothing else
+       using the memory of detailed routing.
+     - Run closure-1
+   * - 26
+     - The south-west quarter of the core was nearly empty while the array and scorer
+       packed densely.
+     - minor
+     - No change: the frame entry registers sit beside the banks' write pins in the
+       channels, as the data flow wants, and routing used 17.5% of its resources with
+       no overflow (``runs/placement-density.rst``).
+     - Run full-pass
