@@ -134,6 +134,17 @@ $(BUILD_DIR)/14_detail_route.spef: $(BUILD_DIR)/14_detail_route.odb $(FLOW_DIR)/
 $(BUILD_DIR)/15_eco.odb: $(BUILD_DIR)/14_detail_route.odb $(BUILD_DIR)/14_detail_route.spef $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/load.tcl $(FUNC_SDC) | $(LOG)
 	$(STAGE_ENV) $(ROUTED_ENV) ECO_SPEF=$(BUILD_DIR)/14_detail_route.spef $(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(LOG)/15_eco.log
 
+# Buffer ECO on the routed database, with parasitics extracted from the threshold swap
+.PHONY: eco_buffer
+eco_buffer: $(BUILD_DIR)/16_eco_buffer.odb
+
+$(BUILD_DIR)/15_eco.spef: $(BUILD_DIR)/15_eco.odb $(FLOW_DIR)/extract.tcl | $(LOG)
+	$(STAGE_ENV) $(OPENROAD) $(FLOW_DIR)/extract.tcl 2>&1 | tee $(LOG)/16_extract.log
+
+$(BUILD_DIR)/16_eco_buffer.odb: $(BUILD_DIR)/15_eco.odb $(BUILD_DIR)/15_eco.spef $(FLOW_DIR)/eco_buffer.tcl $(FLOW_DIR)/load.tcl $(FUNC_SDC) | $(LOG)
+	mkdir -p $(BUILD_DIR)/reports
+	$(STAGE_ENV) $(ROUTED_ENV) ECO_SPEF=$(BUILD_DIR)/15_eco.spef $(OPENROAD) $(FLOW_DIR)/eco_buffer.tcl 2>&1 | tee $(LOG)/16_eco_buffer.log
+
 # Fill and the final database, DEF and netlist
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/15_eco.odb $(FLOW_DIR)/finish.tcl | $(LOG)
 	$(STAGE_ENV) $(ROUTED_ENV) $(OPENROAD) $(FLOW_DIR)/finish.tcl 2>&1 | tee $(LOG)/16_finish.log

@@ -31,3 +31,11 @@ export ECO_SWAP_ROUNDS = 4
 # its own implant, so each gets fillers of its own kind.
 export FILL_CELLS = $(foreach tag,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(tag) FILLER_ASAP7_75t_$(tag))
 export SC_GDS     = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+# Buffer ECO on the routed database
+# Margins in percent of the limit for slew and capacitance, in ps for slack.
+export ECO_SLEW_MARGIN    = 5
+export ECO_CAP_MARGIN     = 5
+export ECO_SETUP_MARGIN   = 5
+export ECO_HOLD_MARGIN    = 10
+export ECO_ROUTE_ATTEMPTS = 3
