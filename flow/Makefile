@@ -119,11 +119,11 @@ $(BUILD_DIR)/11_scan_order.odb: $(BUILD_DIR)/10_cts.odb $(FLOW_DIR)/scan_order.p
 	$(ODB_PY) $(FLOW_DIR)/scan_order.py $< $(BUILD_DIR)/scan_chains.txt $@ $(BUILD_DIR)/scan_chains_ordered.txt 2>&1 | tee $(LOG)/11_scan_order.log
 
 # Hold repair
-$(BUILD_DIR)/12_hold.odb: $(BUILD_DIR)/11_scan_order.odb $(FLOW_DIR)/hold.tcl $(FLOW_DIR)/load.tcl $(FUNC_SDC) | $(LOG)
+$(BUILD_DIR)/12_hold.odb: $(BUILD_DIR)/11_scan_order.odb $(FLOW_DIR)/hold.tcl $(FLOW_DIR)/hold_margins.tcl $(FLOW_DIR)/load.tcl $(FUNC_SDC) | $(LOG)
 	$(STAGE_ENV) $(ROUTED_ENV) $(OPENROAD) $(FLOW_DIR)/hold.tcl 2>&1 | tee $(LOG)/12_hold.log
 
 # Global route, repair and antennas
-$(BUILD_DIR)/13_global_route.odb: $(BUILD_DIR)/12_hold.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/load.tcl $(FUNC_SDC) | $(LOG)
+$(BUILD_DIR)/13_global_route.odb: $(BUILD_DIR)/12_hold.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/hold_margins.tcl $(FLOW_DIR)/load.tcl $(FUNC_SDC) | $(LOG)
 	mkdir -p $(BUILD_DIR)/reports
 	$(STAGE_ENV) $(ROUTED_ENV) $(OPENROAD) $(FLOW_DIR)/global_route.tcl 2>&1 | tee $(LOG)/13_global_route.log
 

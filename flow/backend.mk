@@ -23,6 +23,8 @@ export CTS_MAX_DISPLACEMENT = 1000 400
 export SETUP_MARGIN        = 0
 export HOLD_MARGIN         = 10
 export HOLD_BUFFER_PERCENT = 5
+export PORT_HOLD_MARGIN    = 20
+export MEMORY_HOLD_MARGIN  = 10
 
 # Global route
 export GRT_SETUP_MARGIN = 10

@@ -13,6 +13,7 @@ global_route -congestion_iterations 50 -verbose \
 # Timing with routed parasitics
 estimate_parasitics -global_routing
 reread_constraints
+source $::env(FLOW_DIR)/hold_margins.tcl
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -29,6 +30,7 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/11_congestion_repaired.rpt
 estimate_parasitics -global_routing
+reread_constraints
 report_worst_slack -max
 report_worst_slack -min
 report_tns

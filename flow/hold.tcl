@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/load.tcl
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
 reread_constraints
+source $::env(FLOW_DIR)/hold_margins.tcl
 report_worst_slack -min
 report_tns -min
 
@@ -19,6 +20,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
+reread_constraints
 report_worst_slack -max
 report_worst_slack -min
 report_tns
