@@ -504,6 +504,35 @@ gates come from the valid and ready pins through one level of logic, and the res
 synchronizer drives the enable of every gate (see Clock gates in reset), through a
 buffer tree that repair builds.
 
+Size
+----
+
+The plan first counted about 52,000 cells. The placed design at four array rows has
+77,283 standard cells (10,822 um2) in run closure-1, with clock tree, repair and hold
+buffers, and that count is now the planned size. Three rows would save about 6,400
+cells but raise partial-load power to 55.1% of full load, so four rows stay (run rows).
+The split by unit comes from ``flow/unit_cells.py``, which counts each buffer with the
+unit of most of its loads and finds one cell fewer than sign-off:
+
+==================== ======== ==========
+Unit                 Cells    Area (um2)
+==================== ======== ==========
+``u_array``          19,766   2,794
+``u_scorer``         9,348    1,299
+``u_frame_store``    9,263    952
+``u_lstm``           8,399    1,290
+``u_norm``           7,714    1,169
+``u_seq``            7,058    1,064
+``u_drain``          5,074    789
+``u_requant``        4,597    657
+``u_weight_buffer``  3,294    477
+``u_state_store``    1,510    144
+``u_regs``           715      110
+``u_bridge``         517      75
+Top and resets       27       4
+Total                77,282   10,822
+==================== ======== ==========
+
 Floorplan
 ---------
 
