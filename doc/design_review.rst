@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and
 the plan, and who worked concrete cases through it by hand. A second reading of the plan
 and the requirements added cases 13 to 16. Nothing was run in either review. Cases 17
-to 26 come from a reading of runs full-pass and full-pass-eco. Each row gives the failing case, its
+to 26 come from a reading of runs full-pass and full-pass-eco, and case 27 from run
+closure-1. Each row gives the failing case, its
 severity, the fix taken into the specification, and the test or run that covers it.
 Bench runs are named as in the verification document.
 
@@ -216,3 +217,14 @@ Bench runs are named as in the verification document.
        channels, as the data flow wants, and routing used 17.5% of its resources with
        no overflow (``runs/placement-density.rst``).
      - Run full-pass
+   * - 27
+     - With the clock gates cloned (case 18), the register tree drives the clock pins of
+       1,188 ``ICGx4`` gates, which switch in every cycle. In run closure-1 idle power
+       rose to 21.2% of full load and partial load to 59.7%, against 15% and 55%. At
+       idle the tree's buffers drew 2.4 mW, the gates 0.7 mW and the match and delay
+       buffers 0.6 mW.
+     - serious
+     - Open. Fewer and smaller clones (the smallest gate that meets the leaf slew, more
+       flops each), or each synthesized gate kept ahead of its clones so that a closed
+       unit stops their clock pins too, then the three power runs again.
+     - Power runs full, partial and idle on the next routed database

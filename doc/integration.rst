@@ -2,10 +2,10 @@ SHIPROCK-ARE integration notes
 ==============================
 
 SHIPROCK-ARE is delivered as one hardened ASAP7 block with eight SRAM macros, a die of
-316.602 x 159.840 um with its signal pins on the south and west edges and its supply
+316.494 x 159.840 um with its signal pins on the south and west edges and its supply
 pins on M9. The block is not signed off yet. The figures on this page come from run
-full-pass-eco (the flow of commit 09bd674 with the threshold-swap ECO) and from the
-sign-off of that run, unless a figure names another source. The open items are listed
+closure-1 (a clean checkout of commit 04691f1 through ``make signoff``) and from the
+sign-off of that run, unless a figure names another run. The open items are listed
 at the end. The ports, words, registers and ordering rules are in the interface
 document (SHIPROCK-ARE interface).
 
@@ -62,7 +62,7 @@ or the same reference taken from the clock section below.
 Outline and pins
 ----------------
 
-The die is 316.602 x 159.840 um and the core sits 2.16 um inside it. The eight macros
+The die is 316.494 x 159.840 um and the core sits 2.16 um inside it. The eight macros
 stand in one row along the north core edge, and all signal pins are on the south and
 west edges. The LEF marks M1 to M9 as occupied over the block, so the chip routes
 nothing across it, and M8 and M9 above the core belong to the block's supply mesh.
@@ -107,40 +107,42 @@ running the height of the core. The chip grid meets them from above. M8 carries
 horizontal straps of the same width and pitch, and sparse M7 straps join them to the M6
 and M5 straps below. Signals use M2 to M7 and never M8 or M9.
 
-Sign-off of run full-pass-eco measured a static drop of 1.87% (13.1 mV) on ``VDD`` and
-1.63% (11.4 mV) on ``VSS``, fed ideally at all 15 straps of each net. It assumes the
-64.1 mW of the sign-off workload at TT, about 92 mA at 0.70 V, with 43.9 mW of it in
+Sign-off of run closure-1 measured a static drop of 1.25% (8.8 mV) on ``VDD`` and
+1.19% (8.3 mV) on ``VSS``, fed ideally at all 15 straps of each net. It assumes the
+64.7 mW of the sign-off workload at TT, about 92 mA at 0.70 V, with 43.9 mW of it in
 the memories, from their Liberty views and the specification's 3.0 mW per 256x256 and
 2.0 mW per 256x128 macro. That memory share rests on typical-only views and is an
 estimate. Because the drops of the two levels add, the chip grid up to the M9 straps
-may lose at most 1.1% on ``VDD`` and 1.3% on ``VSS`` to stay within the specification's
+may lose at most 1.7% on ``VDD`` and 1.8% on ``VSS`` to stay within the specification's
 3% per rail.
 
 Clocks
 ------
 
 ``clk`` (943 ps) and ``clk_cfg`` (5 ns) are asynchronous to each other. The table gives
-the clock insertion from each clock pin. The mean is over every register clock pin, the
-memories and clock gates left out, as the views step prints it. The earliest and latest
-registers are the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` for a
-rising edge. Sign-off measures the same mean with a BUFx2 driving the clock port, which
+the clock insertion from each clock pin in run closure-1. The mean is over every register
+clock pin, the memories and clock gates left out, as the views step prints it. The
+models' ``min_clock_tree_path`` and ``max_clock_tree_path`` give the earliest and latest
+registers. Sign-off measures the same mean with a BUFx2 driving the clock port, which
 adds about 56 ps at SS.
 
-============ ====== ================== ====================== =====================
-Clock        Corner Mean from the pin  Earliest, latest       Sign-off mean, with
-                                       register               the BUFx2 driver
-============ ====== ================== ====================== =====================
-``clk``      SS     313 ps             153 ps, 407 ps         369 ps
-``clk``      FF     196 ps             99 ps, 272 ps          214 ps
-``clk_cfg``  SS     90 ps              53 ps, 143 ps          112 ps
-``clk_cfg``  FF     55 ps              34 ps, 84 ps           63 ps
-============ ====== ================== ====================== =====================
+============ ====== ================== =====================
+Clock        Corner Mean from the pin  Sign-off mean, with
+                                       the BUFx2 driver
+============ ====== ================== =====================
+``clk``      SS     327 ps             384 ps
+``clk``      FF     201 ps             220 ps
+``clk_cfg``  SS     85 ps              104 ps
+``clk_cfg``  FF     51 ps              59 ps
+============ ====== ================== =====================
 
 The port budgets count from the mean arrival at the block's registers. For chip-level
-balancing, the clock must therefore reach the block's ``clk`` pin about 313 ps (SS) and
-196 ps (FF) before it reaches the neighbours' flops on the frame, weight, token and score
-ports, and ``clk_cfg`` about 90 ps and 55 ps before the register port's requester. The
-port registers spread up to 146 ps around the mean at SS, which is an open item.
+balancing, the clock must therefore reach the block's ``clk`` pin about 327 ps (SS) and
+201 ps (FF) before it reaches the neighbours' flops on the frame, weight, token and score
+ports, and ``clk_cfg`` about 85 ps and 51 ps before the register port's requester. Every
+port register lies within 32 ps of the mean at every corner. The clock gates are cloned
+beside their flops, so the gated flops sit one gate below the leaves of one balanced tree
+(specification, Clock tree).
 
 Port timing
 -----------
@@ -264,35 +266,37 @@ Chain                       Clock      Flops
 both clocks run at 10 ns (100 MHz), ``scan_en`` also opens every clock gate, and the
 scan ports, ``scan_en`` and ``scan_mode`` have 3.0 ns budgets against their domain's
 clock. In functional use both test controls are held low. Sign-off of run
-full-pass-eco met setup in shift mode at every corner (worst 166 ps at SS), and hold
-fails as in the functional mode (-11.3 ps at SS on ``scan_in[1]``). The project's own
-shift simulation passed all nine chains on the routed netlist of run full-pass, before
-the threshold-swap ECO.
+closure-1 met setup in shift mode at every corner (worst 207 ps at SS), and hold fails
+as in the functional mode, on the frame-port inputs. The project's own shift simulation
+passed all nine chains on the routed netlist of run closure-1.
 
 Power
 -----
 
 Standard-cell power at TT over one decoder step, on the routed netlist with its SPEF
-(``make power``, run full-pass-eco):
+(``make power``, run closure-1):
 
 ============================== ========= ============ ==================
 Run                            Power     Of full load Limit
 ============================== ========= ============ ==================
-Full load (``test=workload``)  19.81 mW  100%
-Partial load (two of eight)    10.75 mW  54.3%        55%
-Idle, clocks running           1.50 mW   7.6%         15%
+Full load (``test=workload``)  20.35 mW  100%
+Partial load (two of eight)    12.15 mW  59.7%        55%
+Idle, clocks running           4.31 mW   21.2%        15%
 ============================== ========= ============ ==================
 
-Sign-off's figure for the whole block in the same workload is 64.1 mW at TT, with
-43.9 mW of it in the memories. The memories' power rests on typical-only views, so
-the block total is an estimate.
+Both ratios are over their limits in this run (they were 54.3% and 7.6% in run
+full-pass-eco, before the clock gates were cloned), and stand as open items. Sign-off's
+figure for the whole block in the same workload is 64.7 mW at TT, with 43.9 mW of it in
+the memories. The memories' power rests on typical-only views, so the block total is an
+estimate.
 
 DRC markers
 -----------
 
-Sign-off of run full-pass-eco ran the kit's deck on 103 of the die's 512 windows and
-judged 0 violations. It left 45,430 markers in 16 rules that stock ASAP7 blocks break
-too:
+Sign-off of run closure-1 ran the kit's deck on 103 of the die's 512 windows and
+judged 0 violations. It left 45,170 markers in 15 rules that stock ASAP7 blocks break
+too. The table gives the classes as counted in run full-pass-eco (45,430 markers in 16
+rules):
 
 =============== ======= =============== =======
 Rule            Markers Rule            Markers
@@ -312,18 +316,18 @@ The memories have no layout in the kit, so the deck saw them as their LEF pins o
 Open items
 ----------
 
-These stand in ``signoff/pending`` with the figures of run full-pass-eco.
+These stand in ``signoff/pending`` with the figures of run closure-1.
 
 ================ =====================================================================
 Item             Figure
 ================ =====================================================================
-Setup            -2.1 ps at SS on one endpoint after the threshold-swap ECO
-Hold             -11.3, -1.7 and -15.9 ps at SS, TT and FF in both modes, on 3, 3 and
-                 45 endpoints (``scan_in`` and ``frame_data`` into their first
-                 registers)
-Clock tree       Port registers up to 146 ps from the mean clock arrival at SS (221 of
-                 677 beyond 47 ps), clock-pin slew up to 192 ps at TT (138 pins over
-                 60 ps)
-Data slew        3 pins at TT and 47 at FF over 320 ps, worst 337 ps at FF
-Cell count       76,662 placed standard cells against the plan's 52,000
+Hold             -8.4, -8.3 and -13.7 ps at SS, TT and FF in both modes, on 5, 1 and
+                 21 endpoints: ``frame_data`` inputs into the frame store's entry
+                 registers, and two frame-bank address pins at FF
+Idle power       21.2% of full load against 15%
+Partial load     59.7% of full load against 55%
 ================ =====================================================================
+
+Setup is met at every corner, and the clock, slew and capacitance checks pass. The
+comparison of the Liberty arcs with sign-off above is from run full-pass-eco and has
+not been repeated on run closure-1.

@@ -90,17 +90,39 @@ macros aside). Commits are those of the RTL and flow that the run used.
      - n/a
      - 77,425 instances legalized
      - not read
+   * - rows
+     - a6ee6ca with 3 rows
+     - detail place
+     - -5.5
+     - -0.16
+     - not read
+     - n/a
+     - n/a
+     - 66,162 synthesized, 64,925 placed
+     - 9,158 um2 (placed)
+   * - closure-1
+     - 04691f1
+     - clean-checkout ``make signoff``: GDS, every sign-off check, own checks
+     - +10.0 (extracted)
+     - 0.00
+     - -13.7 at FF (extracted)
+     - 0
+     - 0 router markers, 0 DRC violations
+     - 73,928 synthesized, 77,283 placed
+     - 10,822 um2 (placed)
 
-Slack in the full-pass rows is sign-off's, from extracted parasitics at each corner.
+Slack in the full-pass and closure rows is sign-off's, from extracted parasitics at each corner.
 
 Records: ``first-placement.rst``, ``first-cts-attempt.rst``, ``clock-tree.rst``,
-``clock-plan.rst`` (cloned gates and the balanced register tree), ``rows.rst`` (3 against 4
+``clock-plan.rst`` (cloned gates and the balanced register tree), ``closure-1.rst``
+(the first clean-checkout ``make signoff``), ``eco-buffer.rst`` (the routed buffer
+ECO, not yet clean), ``rows.rst`` (3 against 4
 array rows),
 ``full-pass.rst`` (both full-pass runs), with worst paths in ``full-pass-paths.txt`` and
 ``full-pass-eco-paths.txt``. The databases of run full-pass are read again in
 ``margins.rst`` (slack from stage to stage, and the margins), ``fast-slew.rst`` (slew
 misses at FF), ``placement-density.rst`` (density and the port logic) and
 ``frame-read-path.rst`` (the frame-store read select). ``placement.png`` is drawn from the detail-placed database of run
-first-placement and ``congestion.png`` from the global-routed database of run full-pass,
-both by ``flow/draw_layout.py``. ``layout.png`` is drawn from the GDS of run full-pass by
+first-placement and ``congestion.png`` from the global-routed database of run closure-1,
+both by ``flow/draw_layout.py``. ``layout.png`` is drawn from the GDS of run closure-1 by
 ``flow/draw_gds.py`` (``make -f flow/Makefile pictures`` draws the last two).
