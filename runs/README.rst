@@ -110,12 +110,23 @@ macros aside). Commits are those of the RTL and flow that the run used.
      - 0 router markers, 0 DRC violations
      - 73,928 synthesized, 77,283 placed
      - 10,822 um2 (placed)
+   * - closure-2-trial
+     - ee40656, from the scan order of closure-1
+     - threshold-swap ECO (extracted, flow sessions)
+     - +8.7
+     - 0.00
+     - +0.75 at FF
+     - 0
+     - 0 router markers
+     - 78,073 instances legalized
+     - not read
 
-Slack in the full-pass and closure rows is sign-off's, from extracted parasitics at each corner.
+Slack in the full-pass and closure-1 rows is sign-off's, from extracted parasitics at each corner.
 
 Records: ``first-placement.rst``, ``first-cts-attempt.rst``, ``clock-tree.rst``,
 ``clock-plan.rst`` (cloned gates and the balanced register tree), ``closure-1.rst``
-(the first clean-checkout ``make signoff``), ``eco-buffer.rst`` (the routed buffer
+(the first clean-checkout ``make signoff``), ``closure-2-trial.rst`` (hold margins
+before routing), ``eco-buffer.rst`` (the routed buffer
 ECO, not yet clean), ``rows.rst`` (3 against 4
 array rows),
 ``full-pass.rst`` (both full-pass runs), with worst paths in ``full-pass-paths.txt`` and

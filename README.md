@@ -106,9 +106,11 @@ give the causes.
 - Hold misses by 8.4, 8.3 and 13.7 ps at SS, TT and FF on frame-port inputs into the
   frame store's entry registers, and by 4.2 ps at FF on two frame-bank address pins
   (run closure-1). Global route had them at -1.5 ps. The flow now repairs these inputs
-  with extra hold margin before routing (`flow/hold_margins.tcl`), which trial
-  closure-2 tests, and the routed buffer ECO (`runs/eco-buffer.rst`) has not yet routed
-  clean, so it is not part of `make signoff`.
+  with extra hold margin before routing (`flow/hold_margins.tcl`). Trial closure-2,
+  which reran closure-1 from its scan order with that change, reached +0.75 ps at FF
+  and +9.95 ps at SS with setup at +8.7 ps, in the flow's own extracted sessions
+  (`runs/closure-2-trial.rst`); sign-off has not judged it yet. The routed buffer ECO
+  (`runs/eco-buffer.rst`) has not yet routed clean, so it is not part of `make signoff`.
 - Idle standard-cell power is 21.2% of full load (limit 15%) and partial load 59.7%
   (limit 55%) in run closure-1, against 7.6% and 54.3% in run full-pass-eco. The clock
   network draws 3.7 mW at idle: 2.4 mW in the register tree's 100 buffers, which now
