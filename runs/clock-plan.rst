@@ -73,3 +73,27 @@ registers.
 
 Not checked in this run: extracted parasitics, the fast and typical corners of the clock
 report, and clock-pin slew at TT. Those come from the routed run that follows.
+
+Clock power of the plan
+-----------------------
+
+Run closure-1 then showed the cost of this plan at idle (design review case 27): idle
+power rose to 21.2% of full load and partial load to 59.7%. The register tree now
+switches the clock pins of every cloned gate in every cycle. From the tree's nets with
+placement estimates (M5 clock wire), summing the capacitance above the gates, ahead of
+the match and delay buffers included:
+
+======================================== ====== ============= ====================
+Tree                                     Gates  Switched cap  Register skew at SS
+======================================== ====== ============= ====================
+run full-pass (synthesized gates)        188    1,187 fF      260 ps
+run closure-1 (16 flops, 24 um, ICGx4)   1,188  4,232 fF      55 ps
+trial, 32 flops, 40 um, ICGx2            647    2,764 fF      84 ps (budget 80)
+======================================== ====== ============= ====================
+
+The trial row is the clock-tree stage alone on the detail-placed database of run
+closure-1 (``GATE_FANOUT=32 GATE_DIAMETER=40 GATE_MASTER=ICGx2_ASAP7_75t_L`` on make's
+command line, 167 delay buffers). It takes a third off the switched capacitance but
+misses the skew budget, and its power was not simulated. Keeping each synthesized gate
+ahead of its clones, so that a stopped unit also stops its clones' clock pins, is the
+other way, and neither has been through routing yet.
