@@ -15,8 +15,9 @@ corner, and the other own checks pass. The figures below come from run closure-1
 the first `make signoff` run in one go from a clean checkout (commit 04691f1, RTL frozen
 at 1eb1f10), recorded in `runs/closure-1.rst`, unless a row names another run. That run
 ended `SIGNOFF FAIL` because two rows of `signoff/pending` (clocks and electrical) no
-longer held anything and because the recorded endpoint counts had moved; the list and
-the record have been renewed since (see Release).
+longer held anything and because the recorded endpoint counts had moved. With the list
+and the record renewed, sign-off of the same database reads `SIGNOFF OPEN` (see
+Release).
 
 ![Routed layout, M3 to M7](runs/layout.png)
 
@@ -122,9 +123,13 @@ give the causes.
 ## Release
 
 Release 1.0 is commit 04691f1, built and judged by run closure-1: `make signoff` from a
-clean clone in one go, which ended `SIGNOFF FAIL` (25 checks passed; slack open; clocks
-and electrical failed only on stale rows of the pending list, record on two moved
-endpoint counts) and with the power check failing. The block is not signed off, and its
-misses are listed under Open items and in `signoff/pending`. `make handoff RUN=closure-1`
-built the hand-off folder from that database (doc/integration.rst). The release run,
-`signoff run signoff/shiprock_are.toml --release`, had not ended when this was written.
+clean clone in one go (2 h 46 min), which ended `SIGNOFF FAIL` (25 checks passed; slack
+open; clocks and electrical failed only on stale rows of the pending list, record on two
+moved endpoint counts) and with the power check failing. The block is not signed off,
+and its misses are listed under Open items and in `signoff/pending`. `make handoff
+RUN=closure-1` built the hand-off folder from that database (doc/integration.rst).
+
+On the same database, with the renewed pending list, `signoff run --record` ended
+`SIGNOFF OPEN` (27 passed, slack open) and wrote `runs/signoff.csv`, and
+`signoff run signoff/shiprock_are.toml --release` ended `SIGNOFF FAIL` (27 passed;
+slack failed, and record against the figures recorded before run closure-1).
