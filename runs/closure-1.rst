@@ -116,5 +116,8 @@ that file. The pins themselves were equal. The list was committed again from
 (that pin list, the renewed pending list and the two pictures), which its manifest
 records.
 
-Not run in this run: the routed buffer ECO (not part of the flow yet) and the release
-bars.
+Afterwards, on the same database with the renewed pending list, ``signoff run --record``
+ended ``SIGNOFF OPEN`` (27 passed, slack open) and wrote ``runs/signoff.csv``, and
+``signoff run --release`` ended ``SIGNOFF FAIL`` (slack, and record against the figures
+recorded before this run). Not run: the routed buffer ECO, which is not part of the flow
+yet.
