@@ -471,36 +471,57 @@ Synthesis gives each enable one gate, and a gate then clocks up to 248 flops spr
 and the gates, and register skew reached 283 ps. Instead, each gate is cloned by location
 before the tree is built. The flops of a gate are split into compact groups, and every
 group gets its own copy of the gate (same enable and test enable) at its centre, so each
-gated net is one short leaf without buffers. The gates, the ungated flops and the
-memories' clock pins are then the sinks of one register tree per clock.
+gated net is one short leaf without buffers.
+
+A clone's clock pin toggles in every cycle whether its enable is on or not. With the
+1,188 clones as the sinks of the register tree, the tree's buffers and the gates' clock
+pins drew 3.7 mW at idle (run closure-1, design review case 27). The clones of each gate
+are therefore grouped again, and each group hangs on a parent gate of the same enable at
+its centre. The parents, the gates that need no clone, the ungated flops and the
+memories' clock pins are the sinks of one register tree per clock, and a stopped unit
+stops its clones' clock pins and the delay buffers below them too. Two gates whose
+enables cannot afford a parent's earlier clock keep their clones on the tree.
 
 =============================== ===================================================
 Item                            Plan
 =============================== ===================================================
 Gate clones                     at most 16 flops and 24 um (half perimeter) each,
                                 ``ICGx4`` in LVT, at the centre of their flops
+Parent gates                    at most 6 clones within 50 um each, ``ICGx5`` in
+                                LVT, at the centre of their clones; none for the
+                                frame store's gate (enable from ``frame_valid``)
+                                and the weight buffer's head gate
 Register tree                   H-tree from the clock port, ``BUFx12`` root,
                                 ``BUFx4``, ``BUFx8`` and ``BUFx12`` in LVT
 Leaves                          at most 20 sinks within 40 um
+Clones of a parent              a ``BUFx2`` delay ahead of each clone more than
+                                10 ps earlier than its parent's latest
+Depth below the tree            every sink padded below itself with ``BUFx4``
+                                delays to within 6 ps of the deepest sink (a
+                                parent with its clones); the two gates without
+                                parents and the memories take theirs at the pin
 Ungated flops                   one ``BUFx4`` ahead of each leaf's ungated flops,
-                                matching the gate's delay
+                                then padded as above
 Leaf balance                    a ``BUFx2`` delay ahead of each leaf that is more
-                                than 15 ps early, in up to four rounds
-Memories                        on the register tree at the gates' level
+                                than 10 ps early, in up to four rounds
+Memories                        up to 40 ps ahead of the registers (leaf
+                                balance counts them 40 ps late)
 Layers                          M4 to M7, sized for M5 wire
-Insertion delay, core clock     about 480 ps at SS
+Insertion delay, core clock     about 560 ps at SS
 Register skew, core clock       at most 80 ps at SS
 Port registers                  within 47 ps (5% of the period) of the mean
                                 arrival at every corner
 Clock-pin slew                  at most 60 ps at TT
 =============================== ===================================================
 
-The memories sit at the level of the gates, about 40 ps ahead of the gated flops. Their
-read paths, which are the tightest in the frame store, gain that time, and their input
-paths lose it, which they can afford. The gate enables are captured at the leaves too, so
-an enable path loses only the delay of one gate, against 220 ps with a subtree below
-every gate. Every gate enable is a timed path of its own: the enables of the port skid
-gates come from the valid and ready pins through one level of logic, and the reset
+The memories sit up to 40 ps ahead of the registers. Their read paths, which are the tightest
+in the frame store, gain that time, and their input paths lose it, which they can
+afford. A parent gate is clocked a parent, a clone and their delays (about 150 ps at SS)
+before its flops, so its enable path loses that time; the frame store's gate, whose
+enable comes from ``frame_valid`` through two gates, and the weight buffer's head gate
+missed setup with parents and keep their clones on the register tree, taking their delay
+at the clock pin. Every gate enable is a timed path of its own: the enables of the port
+skid gates come from the valid and ready pins through one level of logic, and the reset
 synchronizer drives the enable of every gate (see Clock gates in reset), through a
 buffer tree that repair builds.
 

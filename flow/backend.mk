@@ -4,6 +4,15 @@
 export GATE_FANOUT         = 16
 export GATE_DIAMETER       = 24
 export GATE_MASTER         = ICGx4_ASAP7_75t_L
+# Parents of the clones, which the register tree drives
+export PARENT_FANOUT       = 6
+export PARENT_DIAMETER     = 50
+export PARENT_MASTER       = ICGx5_ASAP7_75t_L
+# Gates whose enable cannot afford a parent's earlier clock: the frame store's
+# gate takes frame_valid through two gates, and the weight buffer's head gate
+# ends a 20-gate path. With parents their enables missed setup at SS by 36 and
+# 12 ps after the tree (placement parasitics); their clones stay on the tree.
+export DIRECT_GATES        = u_frame_store.u_cg_high.u_icg u_weight_buffer.u_cg_head.u_icg
 
 # Clock tree
 export CTS_WIRE_LAYER      = M5
@@ -14,11 +23,17 @@ export CTS_CLUSTER_DIAMETER = 40
 export CTS_FLAGS           = -balance_levels -no_insertion_delay -dont_use_dummy_load
 export CTS_MATCH_BUFFER    = BUFx4_ASAP7_75t_L
 export CTS_DELAY_BUFFER    = BUFx2_ASAP7_75t_L
+export CTS_PAD_ROUNDS      = 6
+export CTS_CLONE_TOLERANCE = 10
+export CTS_PAD_TOLERANCE   = 6
+export CTS_PAD_PERCENTILE  = 100
+export CTS_MEMORY_LEAD     = 40
+export CTS_PAD_BUFFER      = BUFx4_ASAP7_75t_L
 export CTS_BALANCE_ROUNDS  = 4
-export CTS_BALANCE_TOLERANCE = 15
+export CTS_BALANCE_TOLERANCE = 10
+export CLOCK_SKEW_BUDGET   = 80
 # A leaf buffer of the memories' clocks lands between macros, further from a
 # free site than the default search reaches.
-export CLOCK_SKEW_BUDGET   = 80
 export CTS_MAX_DISPLACEMENT = 1000 400
 export SETUP_MARGIN        = 0
 export HOLD_MARGIN         = 10

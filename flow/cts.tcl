@@ -11,9 +11,10 @@ estimate_parasitics -placement
 detailed_placement -max_displacement $::env(CTS_MAX_DISPLACEMENT)
 
 # Tree
-# Only the nets at the clock ports get a tree. The gated nets below the
-# cloned gates are single leaves and stay as they are, and the gates, the
-# ungated flops and the memories are the sinks of one register tree.
+# Only the nets at the clock ports get a tree. The nets below the parent gates
+# and the cloned gates are single leaves and stay as they are, and the parents,
+# the gates without clones, the ungated flops and the memories are the sinks of
+# one register tree.
 set root_nets {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -28,10 +29,10 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Ungated flops one gate delay later
-# Gated flops hang one clock gate below the leaves, so the ungated flops of
-# each leaf get a buffer of matching delay. The memories stay at the level of
-# the gates, which gives their read paths the gate's delay.
+# Ungated flops behind a buffer
+# Gated flops hang one or two clock gates below the leaves, so the ungated
+# flops of each leaf get a buffer, which the depth balancing below delays
+# further where it must.
 set macro_masters $::env(MACRO_MASTERS)
 set ungated [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -54,32 +55,184 @@ dict for {net pins} $ungated {
 }
 utl::info FLOW 44 "$index buffers ahead of ungated flops"
 
-# Leaf latencies
-# The tree's leaves reach their registers up to 75 ps apart. Each leaf that is
-# early by more than the tolerance gets a delay buffer at its input, round by
-# round, until the leaves of each clock lie within the tolerance.
-proc sink_latency {leaf} {
+# Whether a clock pin leads, through buffers only, to a memory
+proc ends_on_macro {pin} {
+  global macro_masters
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {$master in $macro_masters} {
+    return 1
+  }
+  if {![string match BUF* $master]} {
+    return 0
+  }
+  set output [get_pins -of_objects $cell -filter "direction==output"]
+  set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"]
+  return [expr {[llength $loads] == 1 && [ends_on_macro [lindex $loads 0]]}]
+}
+
+# Latest clock arrival at the registers below a clock pin, through gates and
+# buffers
+proc latest_below {pin} {
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {![string match ICG* $master] && ![string match BUF* $master]} {
+    return [get_property $pin arrival_max_rise]
+  }
   set latest 0.0
-  set net [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction==output"]]
-  foreach load [get_pins -of_objects $net -filter "direction==input"] {
-    set cell [get_cells -of_objects $load]
-    set master [get_property $cell ref_name]
-    if {[string match ICG* $master] || [string match clkmatch_* [get_full_name $cell]]} {
-      set below [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
-      set loads [get_pins -of_objects $below -filter "direction==input"]
-    } else {
-      set loads [list $load]
-    }
-    foreach pin $loads {
-      set arrival [get_property $pin arrival_max_rise]
-      if {$arrival > $latest} {
-        set latest $arrival
-      }
+  set output [get_pins -of_objects $cell -filter "direction==output"]
+  foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+    set arrival [latest_below $load]
+    if {$arrival > $latest} {
+      set latest $arrival
     }
   }
   return $latest
 }
 
+# A memory counts as CTS_MEMORY_LEAD ps later than it is, so that leaf
+# balancing keeps its lead
+proc sink_latency {leaf} {
+  set latest 0.0
+  set net [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction==output"]]
+  foreach load [get_pins -of_objects $net -filter "direction==input"] {
+    set arrival [latest_below $load]
+    if {[ends_on_macro $load]} {
+      set arrival [expr {$arrival + $::env(CTS_MEMORY_LEAD)}]
+    }
+    if {$arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+proc clock_loads {cell} {
+  set output [get_pins -of_objects $cell -filter "direction==output"]
+  return [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"]
+}
+
+# A delay buffer that takes over the given clock pins from their net
+proc pad {cell pins} {
+  global pads
+  insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+    -buffer_name clkpad_$pads -net_name clkpad_net_$pads
+  incr pads
+}
+set pads 0
+
+# Clones below each parent
+# A parent's clones reach their flops at different times, by their loads. Each
+# clone that is early, by more than CTS_CLONE_TOLERANCE, against the latest
+# clone of its parent as first measured gets a delay buffer at its clock pin,
+# round by round. These buffers sit below the parent, so they switch only while
+# its unit runs.
+set parents {}
+foreach cell [get_cells -filter "ref_name=~ICG*"] {
+  set first [lindex [clock_loads $cell] 0]
+  if {[string match ICG* [get_property [get_cells -of_objects $first] ref_name]]} {
+    lappend parents $cell
+  }
+}
+estimate_parasitics -placement
+set clone_targets [dict create]
+foreach parent $parents {
+  set latest 0.0
+  foreach load [clock_loads $parent] {
+    set arrival [latest_below $load]
+    if {$arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  dict set clone_targets [get_full_name $parent] $latest
+}
+for {set round 0} {$round < $::env(CTS_PAD_ROUNDS)} {incr round} {
+  estimate_parasitics -placement
+  foreach parent $parents {
+    set target [dict get $clone_targets [get_full_name $parent]]
+    foreach load [clock_loads $parent] {
+      if {[latest_below $load] < $target - $::env(CTS_CLONE_TOLERANCE)} {
+        pad $::env(CTS_DELAY_BUFFER) [list $load]
+      }
+    }
+  }
+}
+utl::info FLOW 46 "$pads delay buffers ahead of early clones"
+
+# Depth below the register tree
+# The tree balances the pins of its sinks. Below them, a parent with its clones
+# takes longer than a gate without clones or a match buffer. The depth target is
+# taken once, at the CTS_PAD_PERCENTILE-th percentile of the sinks' depths, and
+# each sink whose registers lie nearer than the target, by more than the
+# tolerance, gets a delay buffer below it that drives all its loads, round by
+# round. Below a gate, that buffer switches only while the unit runs, but
+# clocks the gate itself earlier than its flops; the gates in DIRECT_GATES,
+# whose enables cannot afford that, take the buffer at their clock pin. The
+# target stays fixed, so a buffer that overshoots does not raise it. The
+# memories get delay buffers at their clock pins up to CTS_MEMORY_LEAD ps ahead
+# of the target, which their read paths gain.
+proc sink_depths {clock} {
+  set depths {}
+  foreach leaf [get_cells -quiet clkbuf_leaf_*_[get_property $clock name]] {
+    foreach load [clock_loads $leaf] {
+      lappend depths [list $load [expr {[latest_below $load] - [get_property $load arrival_max_rise]}]]
+    }
+  }
+  return [lsort -real -index 1 $depths]
+}
+proc is_macro {pin} {
+  global macro_masters
+  return [expr {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters}]
+}
+set before $pads
+estimate_parasitics -placement
+set targets [dict create]
+foreach clock [all_clocks] {
+  set depths {}
+  foreach entry [sink_depths $clock] {
+    if {![is_macro [lindex $entry 0]]} {
+      lappend depths $entry
+    }
+  }
+  if {[llength $depths]} {
+    set index [expr {int(floor(($::env(CTS_PAD_PERCENTILE) / 100.0) * ([llength $depths] - 1)))}]
+    dict set targets [get_property $clock name] [lindex $depths $index 1]
+    utl::info FLOW 48 [format "depth below the tree of %s: %.1f to %.1f ps, target %.1f ps" \
+      [get_property $clock name] [lindex $depths 0 1] [lindex $depths end 1] [lindex $depths $index 1]]
+  }
+}
+for {set round 0} {$round < $::env(CTS_PAD_ROUNDS)} {incr round} {
+  estimate_parasitics -placement
+  foreach clock [all_clocks] {
+    set name [get_property $clock name]
+    if {![dict exists $targets $name]} {
+      continue
+    }
+    foreach entry [sink_depths $clock] {
+      lassign $entry pin depth
+      if {[is_macro $pin]} {
+        # A memory takes the delay at its clock pin, and stays the lead ahead
+        if {$depth < [dict get $targets $name] - $::env(CTS_MEMORY_LEAD) - $::env(CTS_PAD_TOLERANCE)} {
+          pad $::env(CTS_PAD_BUFFER) [list $pin]
+        }
+      } elseif {$depth < [dict get $targets $name] - $::env(CTS_PAD_TOLERANCE)} {
+        set cell [get_cells -of_objects $pin]
+        if {[regsub {_[0-9]+$} [get_full_name $cell] {}] in $::env(DIRECT_GATES) || [get_full_name $cell] in $::env(DIRECT_GATES)} {
+          # A gate whose enable needs its late clock takes the delay at its clock pin
+          pad $::env(CTS_PAD_BUFFER) [list $pin]
+        } else {
+          pad $::env(CTS_PAD_BUFFER) [clock_loads $cell]
+        }
+      }
+    }
+  }
+}
+utl::info FLOW 47 "[expr {$pads - $before}] delay buffers below shallow sinks"
+
+# Leaf latencies
+# The tree's leaves reach their registers up to 75 ps apart. Each leaf that is
+# early by more than the tolerance gets a delay buffer at its input, round by
+# round, until the leaves of each clock lie within the tolerance.
 set delays 0
 for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
   estimate_parasitics -placement
