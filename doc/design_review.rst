@@ -224,7 +224,8 @@ Bench runs are named as in the verification document.
        idle the tree's buffers drew 2.4 mW, the gates 0.7 mW and the match and delay
        buffers 0.6 mW.
      - serious
-     - Open. Fewer and smaller clones (the smallest gate that meets the leaf slew, more
-       flops each), or each synthesized gate kept ahead of its clones so that a closed
-       unit stops their clock pins too, then the three power runs again.
+     - Parent gates of the same enable ahead of the clones, and delay padding below the
+       gates (commit c48792d, ``runs/clock-plan.rst``, Parent gates). At the clock tree
+       with placement parasitics: skew 74.6 ps, and 14.3% idle and 54.9% partial for the
+       step before. Open until a routed run confirms it.
      - Power runs full, partial and idle on the next routed database

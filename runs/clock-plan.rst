@@ -97,3 +97,52 @@ command line, 167 delay buffers). It takes a third off the switched capacitance 
 misses the skew budget, and its power was not simulated. Keeping each synthesized gate
 ahead of its clones, so that a stopped unit also stops its clones' clock pins, is the
 other way, and neither has been through routing yet.
+
+Parent gates
+------------
+
+The fix of design review case 27 keeps the cloned gates but hangs the clones of each
+synthesized gate on parent gates of the same enable (``PARENT_FANOUT``,
+``PARENT_DIAMETER``, ``PARENT_MASTER`` in ``flow/backend.mk``), so that the register tree
+drives about 400 sinks instead of about 1,230 and a stopped unit stops its clones' clock
+pins. A parent with its clones lies 80 to 120 ps deeper than a gate without clones or an
+ungated flop's match buffer, so ``flow/cts.tcl`` pads the shallower sinks with delay
+buffers. Each step below is the clock-tree stage alone on the detail-placed database of
+run closure-1 (same synthesis, placement and scan order), 12 threads. Power is
+``tests/power/run_power.py`` on the netlist of the clock-tree database with its
+placement-estimated SPEF (``tests/power/write_placed.tcl`` with ``CLOCK_TREE_BUILT=1``),
+TT; closure-1's own clock-tree database by the same method reads 21.5% and 59.8%, within
+0.3 points of its routed figures (21.2%, 59.7%).
+
+==== ============================================================= ======== ================ =============
+Step Change                                                        Skew SS  Idle / partial   Setup SS
+==== ============================================================= ======== ================ =============
+c1   run closure-1 (clones on the tree)                            55.2 ps  21.5% / 59.8%    +0.33 ps
+a    parents of 8 clones, 60 um; ``BUFx2`` pads above each shallow 97.8 ps  18.3% / 57.4%    -8.0 ps at GRT
+     sink, moving target (1,115 pads)
+b    pads below the sinks, moving target                           runaway: 2,186 pads, not judged
+c    parents of 6, 50 um, ``ICGx5``; fixed target at the 95th      79.7 ps  not run          -34.9 ps
+     percentile; clone pads below parents
+e    fixed target at the deepest sink; memories padded; the frame  80.3 ps  14.3% / 54.9%    +0.57 ps
+     store's and the weight head's gates without parents
+g    fixed per-parent clone targets (10 ps), sink pads to 6 ps,    74.6 ps  not run          +0.53 ps
+     leaf balance 10 ps, memory lead kept by leaf balance
+==== ============================================================= ======== ================ =============
+
+Setup is the worst slack after the stage's repair with placement parasitics (step a: at
+global route, where the flow continued by mistake). Read from the per-instance power of
+the idle runs (OpenSTA ``instance_power``): closure-1's tree buffers drew 2.40 mW and its
+1,188 gates 0.71 mW; step a's tree buffers 0.68 mW and its gates 0.14 mW, but its 1,115
+pads above the sinks 1.94 mW, which is why the pads moved below the gates. In step c the
+parents clocked their gates about 150 ps before their flops, and the enables of the frame
+store's gate (from ``frame_valid`` through two gates) and the weight buffer's head gate
+missed setup by 36 and 12 ps; from step e those two keep their clones on the tree
+(``DIRECT_GATES``) and take their delay at the clock pin. Step g is commit c48792d. Its
+depths below the tree ran from 29.5 to 127.2 ps before padding, with 225 pads below
+parents, 885 below or at shallow sinks and 155 leaf delays; memories sit 19 ps ahead of
+the register mean (537 to 548 ps against 560 ps).
+
+Not run on step g: power, global and detailed routing, extraction, hold, the fast and
+typical corners of the clock report, and sign-off. The step-e power figures are an
+estimate for a neighbouring step, with placement parasitics, and leave the pass with
+0.7 and 0.1 points of margin, so the routed run must confirm them.

@@ -13,7 +13,18 @@ their limits, because the cloned clock gates that closed the clock checks keep f
 clock load switching at idle. Every other sign-off check passes, setup is met at every
 corner, and the other own checks pass. The figures below come from run closure-1,
 the first `make signoff` run in one go from a clean checkout (commit 04691f1, RTL frozen
-at 1eb1f10), recorded in `runs/closure-1.rst`, unless a row names another run. That run
+at 1eb1f10), recorded in `runs/closure-1.rst`, unless a row names another run.
+
+**Main is ahead of that run and has not been routed or signed off.** Since 04691f1 the
+flow repairs port and memory inputs for hold with margins before routing (trial
+closure-2: +0.75 ps at FF in the flow), and from commit c48792d the clock stage hangs the
+cloned gates on parent gates of the same enable and pads the shallower sinks below their
+gates (doc/specification.rst, Clock tree). That plan was measured only at the clock-tree
+stage, on the detail-placed database of run closure-1: register skew 74.6 ps (budget 80)
+and setup +0.53 ps at SS with placement parasitics, and, for the step before its final
+tolerances, placement-estimated power ratios of 14.3% idle and 54.9% partial against
+21.5% and 59.8% for closure-1 by the same method (`runs/clock-plan.rst`, Parent gates).
+No routed run, sign-off run or hand-off comes from main's flow yet. That run
 ended `SIGNOFF FAIL` because two rows of `signoff/pending` (clocks and electrical) no
 longer held anything and because the recorded endpoint counts had moved. With the list
 and the record renewed, sign-off of the same database reads `SIGNOFF OPEN` (see
