@@ -125,7 +125,7 @@ c    parents of 6, 50 um, ``ICGx5``; fixed target at the 95th      79.7 ps  not 
      percentile; clone pads below parents
 e    fixed target at the deepest sink; memories padded; the frame  80.3 ps  14.3% / 54.9%    +0.57 ps
      store's and the weight head's gates without parents
-g    fixed per-parent clone targets (10 ps), sink pads to 6 ps,    74.6 ps  not run          +0.53 ps
+g    fixed per-parent clone targets (10 ps), sink pads to 6 ps,    74.6 ps  14.0% / 54.9%    +0.53 ps
      leaf balance 10 ps, memory lead kept by leaf balance
 ==== ============================================================= ======== ================ =============
 
@@ -142,7 +142,10 @@ depths below the tree ran from 29.5 to 127.2 ps before padding, with 225 pads be
 parents, 885 below or at shallow sinks and 155 leaf delays; memories sit 19 ps ahead of
 the register mean (537 to 548 ps against 560 ps).
 
-Not run on step g: power, global and detailed routing, extraction, hold, the fast and
-typical corners of the clock report, and sign-off. The step-e power figures are an
-estimate for a neighbouring step, with placement parasitics, and leave the pass with
-0.7 and 0.1 points of margin, so the routed run must confirm them.
+Step g's power was run afterwards by the same method (``write_placed.tcl`` on 2 threads,
+``run_power.py --threads 3``): full load 20.54 mW, partial 11.27 mW, idle 2.89 mW, so
+idle 14.0% and partial 54.9% of full load, with clock cells 30.5%, 34.9% and 80.7% of
+each. These are placement-parasitic figures with 1.0 and 0.1 points of margin; the
+routed run must confirm them. Not run on step g at this point: global and detailed
+routing, extraction, hold, the fast and typical corners of the clock report, and
+sign-off.
