@@ -120,12 +120,23 @@ macros aside). Commits are those of the RTL and flow that the run used.
      - 0 router markers
      - 78,073 instances legalized
      - not read
+   * - closure-2
+     - 40d5fb8
+     - clean-checkout ``make signoff``: GDS, every sign-off check, own checks
+     - +0.36 (extracted)
+     - 0.00
+     - -7.0 at FF (extracted)
+     - 0
+     - 0 router markers, 0 DRC violations
+     - 73,928 synthesized, 80,651 placed
+     - 11,167 um2 (placed)
 
-Slack in the full-pass and closure-1 rows is sign-off's, from extracted parasitics at each corner.
+Slack in the full-pass, closure-1 and closure-2 rows is sign-off's, from extracted parasitics at each corner.
 
 Records: ``first-placement.rst``, ``first-cts-attempt.rst``, ``clock-tree.rst``,
-``clock-plan.rst`` (cloned gates and the balanced register tree), ``closure-1.rst``
-(the first clean-checkout ``make signoff``), ``closure-2-trial.rst`` (hold margins
+``clock-plan.rst`` (cloned gates, parent gates and the balanced register tree),
+``closure-1.rst`` (the first clean-checkout ``make signoff``), ``closure-2.rst`` (the
+second, with parent gates, and the hold trials after it), ``closure-2-trial.rst`` (hold margins
 before routing), ``eco-buffer.rst`` (the routed buffer
 ECO, not yet clean), ``rows.rst`` (3 against 4
 array rows),
@@ -134,6 +145,6 @@ array rows),
 ``margins.rst`` (slack from stage to stage, and the margins), ``fast-slew.rst`` (slew
 misses at FF), ``placement-density.rst`` (density and the port logic) and
 ``frame-read-path.rst`` (the frame-store read select). ``placement.png`` is drawn from the detail-placed database of run
-first-placement and ``congestion.png`` from the global-routed database of run closure-1,
-both by ``flow/draw_layout.py``. ``layout.png`` is drawn from the GDS of run closure-1 by
+first-placement and ``congestion.png`` from the global-routed database of run closure-2,
+both by ``flow/draw_layout.py``. ``layout.png`` is drawn from the GDS of run closure-2 by
 ``flow/draw_gds.py`` (``make -f flow/Makefile pictures`` draws the last two).
