@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and
-the plan, and who worked concrete cases through it by hand. A second reading of the plan
+The plan was reviewed before design work against the requirements and the plan alone,
+with concrete cases worked through it by hand. A second reading of the plan
 and the requirements added cases 13 to 16. Nothing was run in either review. Cases 17
-to 26 come from a reading of runs full-pass and full-pass-eco, and case 27 from run
-closure-1. Each row gives the failing case, its
+to 26 come from a reading of runs full-pass and full-pass-eco, case 27 from run
+closure-1, and cases 28 and 29 from run closure-2. Each row gives the failing case, its
 severity, the fix taken into the specification, and the test or run that covers it.
 Bench runs are named as in the verification document.
 
@@ -225,7 +225,29 @@ Bench runs are named as in the verification document.
        buffers 0.6 mW.
      - serious
      - Parent gates of the same enable ahead of the clones, and delay padding below the
-       gates (commit c48792d, ``runs/clock-plan.rst``, Parent gates). At the clock tree
-       with placement parasitics: skew 74.6 ps, and 14.3% idle and 54.9% partial for the
-       step before. Open until a routed run confirms it.
-     - Power runs full, partial and idle on the next routed database
+       gates (commit c48792d, ``runs/clock-plan.rst``, Parent gates). Routed, in run
+       closure-2: idle 13.7% and partial 54.8% of full load, register skew 78.7 ps by
+       sign-off and 79.3 ps by the clock report.
+     - Run closure-2, power runs full, partial and idle
+   * - 28
+     - In run closure-2 the frame-port inputs still missed hold at FF by up to 7.0 ps,
+       though the flow repaired them with a 20 ps margin. From global route to extraction
+       the register clock arrivals fell by 43 ps on average at FF, those of the frame
+       store's entry registers (whose gate keeps its clones on the tree, with its delay
+       in cells) by only 15 to 29 ps, so the entry registers came out later against the
+       mean arrival that times the port: hold fell by up to 43 ps on the frame inputs,
+       12 ps on the weight inputs. The hold stage had also stopped at its 5% buffer limit.
+     - serious
+     - The frame port is repaired with a 45 ps margin and the weight port with 20 ps in
+       the flow only, the hold stage may add up to 10% buffers, and the threshold swap
+       works to a 5 ps setup margin (``runs/closure-2.rst``, Hold trials after the run).
+       Open until a clean-checkout run is signed off with it.
+     - Trial b after run closure-2 (flow's extraction); next clean-checkout run
+   * - 29
+     - In run closure-2 ``rst_cfg_n`` missed hold in the shift mode by 1.6 and 5.5 ps
+       at SS and TT. The shift SDC times the reset ports for hold; the flow times only
+       the functional mode, whose SDC leaves them out of hold, so nothing repaired them.
+     - moderate
+     - The flow's hold margins give the reset ports the shift mode's hold requirement, in
+       the hold and global-route stages only.
+     - Trial b after run closure-2; next clean-checkout run

@@ -4,7 +4,7 @@ SHIPROCK-ARE integration notes
 SHIPROCK-ARE is delivered as one hardened ASAP7 block with eight SRAM macros, a die of
 316.494 x 159.840 um with its signal pins on the south and west edges and its supply
 pins on M9. The block is not signed off yet. The figures on this page come from run
-closure-1 (a clean checkout of commit 04691f1 through ``make signoff``) and from the
+closure-2 (a clean checkout of commit 40d5fb8 through ``make signoff``) and from the
 sign-off of that run, unless a figure names another run. The open items are listed
 at the end. The ports, words, registers and ordering rules are in the interface
 document (SHIPROCK-ARE interface).
@@ -107,20 +107,20 @@ running the height of the core. The chip grid meets them from above. M8 carries
 horizontal straps of the same width and pitch, and sparse M7 straps join them to the M6
 and M5 straps below. Signals use M2 to M7 and never M8 or M9.
 
-Sign-off of run closure-1 measured a static drop of 1.25% (8.8 mV) on ``VDD`` and
-1.19% (8.3 mV) on ``VSS``, fed ideally at all 15 straps of each net. It assumes the
-64.7 mW of the sign-off workload at TT, about 92 mA at 0.70 V, with 43.9 mW of it in
+Sign-off of run closure-2 measured a static drop of 1.37% (9.6 mV) on ``VDD`` and
+1.06% (7.5 mV) on ``VSS``, fed ideally at all 15 straps of each net. It assumes the
+65.5 mW of the sign-off workload at TT, about 94 mA at 0.70 V, with 43.9 mW of it in
 the memories, from their Liberty views and the specification's 3.0 mW per 256x256 and
 2.0 mW per 256x128 macro. That memory share rests on typical-only views and is an
 estimate. Because the drops of the two levels add, the chip grid up to the M9 straps
-may lose at most 1.7% on ``VDD`` and 1.8% on ``VSS`` to stay within the specification's
+may lose at most 1.6% on ``VDD`` and 1.9% on ``VSS`` to stay within the specification's
 3% per rail.
 
 Clocks
 ------
 
 ``clk`` (943 ps) and ``clk_cfg`` (5 ns) are asynchronous to each other. The table gives
-the clock insertion from each clock pin in run closure-1. The mean is over every register
+the clock insertion from each clock pin in run closure-2. The mean is over every register
 clock pin, the memories and clock gates left out, as the views step prints it. The
 models' ``min_clock_tree_path`` and ``max_clock_tree_path`` give the earliest and latest
 registers. Sign-off measures the same mean with a BUFx2 driving the clock port, which
@@ -130,19 +130,19 @@ adds about 56 ps at SS.
 Clock        Corner Mean from the pin  Sign-off mean, with
                                        the BUFx2 driver
 ============ ====== ================== =====================
-``clk``      SS     327 ps             384 ps
-``clk``      FF     201 ps             220 ps
-``clk_cfg``  SS     85 ps              104 ps
-``clk_cfg``  FF     51 ps              59 ps
+``clk``      SS     398 ps             455 ps
+``clk``      FF     245 ps             263 ps
+``clk_cfg``  SS     96 ps              114 ps
+``clk_cfg``  FF     57 ps              65 ps
 ============ ====== ================== =====================
 
 The port budgets count from the mean arrival at the block's registers. For chip-level
-balancing, the clock must therefore reach the block's ``clk`` pin about 327 ps (SS) and
-201 ps (FF) before it reaches the neighbours' flops on the frame, weight, token and score
-ports, and ``clk_cfg`` about 85 ps and 51 ps before the register port's requester. Every
-port register lies within 32 ps of the mean at every corner. The clock gates are cloned
-beside their flops, so the gated flops sit one gate below the leaves of one balanced tree
-(specification, Clock tree).
+balancing, the clock must therefore reach the block's ``clk`` pin about 398 ps (SS) and
+245 ps (FF) before it reaches the neighbours' flops on the frame, weight, token and score
+ports, and ``clk_cfg`` about 96 ps and 57 ps before the register port's requester. Every
+port register lies within 41 ps of the mean at every corner. The clock gates are cloned
+beside their flops and hang on parent gates of the same enable, with delay padding below
+the gates, on one balanced tree (specification, Clock tree).
 
 Port timing
 -----------
@@ -266,35 +266,36 @@ Chain                       Clock      Flops
 both clocks run at 10 ns (100 MHz), ``scan_en`` also opens every clock gate, and the
 scan ports, ``scan_en`` and ``scan_mode`` have 3.0 ns budgets against their domain's
 clock. In functional use both test controls are held low. Sign-off of run
-closure-1 met setup in shift mode at every corner (worst 207 ps at SS), and hold fails
-as in the functional mode, on the frame-port inputs. The project's own shift simulation
-passed all nine chains on the routed netlist of run closure-1.
+closure-2 met setup in shift mode at every corner (worst 208 ps at SS), and hold fails
+on the frame-port inputs at FF, as in the functional mode, and on ``rst_cfg_n`` at SS and
+TT. The project's own shift simulation passed all nine chains on the routed netlist of
+run closure-2.
 
 Power
 -----
 
 Standard-cell power at TT over one decoder step, on the routed netlist with its SPEF
-(``make power``, run closure-1):
+(``make power``, run closure-2):
 
 ============================== ========= ============ ==================
 Run                            Power     Of full load Limit
 ============================== ========= ============ ==================
-Full load (``test=workload``)  20.35 mW  100%
-Partial load (two of eight)    12.15 mW  59.7%        55%
-Idle, clocks running           4.31 mW   21.2%        15%
+Full load (``test=workload``)  21.17 mW  100%
+Partial load (two of eight)    11.61 mW  54.8%        55%
+Idle, clocks running           2.90 mW   13.7%        15%
 ============================== ========= ============ ==================
 
-Both ratios are over their limits in this run (they were 54.3% and 7.6% in run
-full-pass-eco, before the clock gates were cloned), and stand as open items. Sign-off's
-figure for the whole block in the same workload is 64.7 mW at TT, with 43.9 mW of it in
+Both ratios are within their limits, with the parent gates (run closure-1, with the
+clones on the register tree, had 59.7% and 21.2%). Sign-off's figure for the whole block
+in the same workload is 65.5 mW at TT, with 43.9 mW of it in
 the memories. The memories' power rests on typical-only views, so the block total is an
 estimate.
 
 DRC markers
 -----------
 
-Sign-off of run closure-1 ran the kit's deck on 103 of the die's 512 windows and
-judged 0 violations. It left 45,170 markers in 15 rules that stock ASAP7 blocks break
+Sign-off of run closure-2 ran the kit's deck on 103 of the die's 512 windows and
+judged 0 violations. It left 46,259 markers in 15 rules that stock ASAP7 blocks break
 too. The table gives the classes as counted in run full-pass-eco (45,430 markers in 16
 rules):
 
@@ -316,18 +317,19 @@ The memories have no layout in the kit, so the deck saw them as their LEF pins o
 Open items
 ----------
 
-These stand in ``signoff/pending`` with the figures of run closure-1.
+Run closure-2 misses hold:
 
 ================ =====================================================================
 Item             Figure
 ================ =====================================================================
-Hold             -8.4, -8.3 and -13.7 ps at SS, TT and FF in both modes, on 5, 1 and
-                 21 endpoints: ``frame_data`` inputs into the frame store's entry
-                 registers, and two frame-bank address pins at FF
-Idle power       21.2% of full load against 15%
-Partial load     59.7% of full load against 55%
+Hold             -7.0 ps at FF in both modes on 15 endpoints, ``frame_data`` inputs
+                 into the frame store's entry registers; in the shift mode -1.6 and
+                 -5.5 ps at SS and TT on ``rst_cfg_n`` into ``u_rst_cfg.stage1``
 ================ =====================================================================
 
-Setup is met at every corner, and the clock, slew and capacitance checks pass. The
+Setup is met at every corner (+0.36 ps at SS), and the clock, slew and capacitance
+checks pass. The flow after run closure-2 repairs both misses before routing; a trial
+of it from the same scan order met hold and setup at every corner by sign-off's slack
+check (``runs/closure-2.rst``), and no hand-off has been built from it yet. The
 comparison of the Liberty arcs with sign-off above is from run full-pass-eco and has
-not been repeated on run closure-1.
+not been repeated on runs closure-1 and closure-2.

@@ -37,8 +37,12 @@ export CLOCK_SKEW_BUDGET   = 80
 export CTS_MAX_DISPLACEMENT = 1000 400
 export SETUP_MARGIN        = 0
 export HOLD_MARGIN         = 10
-export HOLD_BUFFER_PERCENT = 5
-export PORT_HOLD_MARGIN    = 20
+# Run closure-2 stopped the hold stage at its buffer limit (4,055 buffers,
+# RSZ-0060) with hold at -2.3 ps, and its trial with a 45 ps port margin at
+# -15.0 ps, which left the rest to the global-route stage.
+export HOLD_BUFFER_PERCENT = 10
+export PORT_HOLD_MARGIN    = 45
+export WEIGHT_HOLD_MARGIN  = 20
 export MEMORY_HOLD_MARGIN  = 10
 
 # Global route
@@ -52,7 +56,11 @@ export GRT_ADJUST_UPPER = 0.2
 export DRT_END_ITER = 64
 
 # Threshold swap ECO on the routed database
-export ECO_SWAP_ROUNDS = 4
+# Paths under the margin (ps) move one flavour faster, round by round. Run
+# closure-2 ended the swap at +0.36 ps at SS, and its trial with the larger
+# port hold margin still had six cells to swap after the fourth round.
+export ECO_SWAP_ROUNDS = 8
+export ECO_SWAP_MARGIN = 5
 
 # Fill and GDS
 # Fill goes in after detailed routing, so it holds no decap cells, whose M1

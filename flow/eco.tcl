@@ -39,9 +39,11 @@ proc swap_driver {pin} {
 }
 
 # Setup
+# Paths under ECO_SWAP_MARGIN (ps) count as misses, so that the swap leaves a
+# margin for the sign-off's own extraction.
 for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS)} {incr round} {
   set swapped 0
-  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SWAP_MARGIN) -group_path_count 500 -endpoint_path_count 1] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] eq "output"} {

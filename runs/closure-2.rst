@@ -116,8 +116,10 @@ uncommitted change in the clone (manifest: commit 40d5fb8, uncommitted changes 0
 pin list equals ``doc/pins.csv``.
 
 After the run, on the same database with the pending list renewed to the hold misses
-alone, ``signoff run --record`` wrote ``runs/signoff.csv`` (see below). A ``--release``
-run was not made: its slack class is open, so it cannot pass.
+alone (``idle_power`` and ``partial_power`` removed), ``signoff run --record -j 8`` ended
+``SIGNOFF OPEN`` (27 passed; slack open; record not compared, 21 figures written to
+``runs/signoff.csv``). A ``--release`` run was not made: its slack class is open, so it
+cannot pass.
 
 Why hold still misses at FF
 ---------------------------
@@ -140,3 +142,76 @@ against the mean ``clk_cfg`` arrival, and in sign-off's report the port's launch
 (``clkmatch_59985``), so the 30 ps of input buffer and inverter must cover the 8 ps hold
 uncertainty and the flop's hold time alone. The flow times only the functional mode,
 whose SDC leaves the reset ports out of hold, so nothing repaired it.
+
+Hold trials after the run
+-------------------------
+
+Two trials reran the flow from the scan-order database of run closure-2 (a copy of its
+stages 1 to 11) in the main checkout's build folder, with the hold, global-route,
+detailed-route and threshold-swap stages of the changed flow. Their slack below is the
+flow's own, from ``flow/extract.tcl``'s SPEF read at SS and FF in one session
+(``flow/eco.tcl``'s reports), not sign-off's.
+
+Trial a (8 threads) changed ``flow/hold_margins.tcl`` only: the frame port repaired
+against an input 45 ps earlier (``PORT_HOLD_MARGIN``, from the 43 ps measured above), the
+weight port against 20 ps (``WEIGHT_HOLD_MARGIN``), and the reset ports given the shift
+mode's hold requirement (input delay 0 from the mean arrival) in place of the functional
+SDC's hold exception, so that the flow repairs them. The hold stage stopped at its buffer
+limit earlier (4,055 buffers, hold -15.0 ps), and the global-route stage ended at -27.9
+ps setup and -4.6 ps hold. After routing (0 markers, 38 minutes, 29.4 GB peak), the
+frame inputs met hold at FF (none among the 40 worst hold endpoints, whose last was
++4.8 ps), but register paths missed by up to 10.2 ps (scan inputs of array and weight
+skid registers, and two accumulator registers), and setup reached only -0.24 ps after the
+four swap rounds (-19.0 ps before).
+
+Trial b (hold and global route at 12 threads, detailed route at 8) kept trial a's margins
+and also raised the hold stage's buffer limit from 5% to 10% of the instances
+(``HOLD_BUFFER_PERCENT``), and let the threshold swap work on every path under 5 ps
+(``ECO_SWAP_MARGIN``) in up to eight rounds:
+
+========================== ================ ================ ================
+Stage                      closure-2        trial a          trial b
+========================== ================ ================ ================
+Hold stage buffers         4,055 (limit)    4,055 (limit)    4,513
+Hold stage, hold           -2.3 ps          -15.0 ps         +2.3 ps
+Global route, setup / hold -16.4 / +1.6     -27.9 / -4.6     -15.0 / +1.4
+Extracted, before swap     -10.8 / -11.0    -19.0 / -10.2    -9.8 / +3.1
+Cells swapped              24               138              104
+Extracted, after swap      +0.36 / -11.0    -0.24 / -10.2    +5.57 / +3.1
+========================== ================ ================ ================
+
+Setup and hold are in ps, the worst over SS and FF (hold is worst at FF).
+
+Trial b's routed database was then filled and streamed (``final.odb``, ``final.gds``),
+and ``signoff run --only slack,clocks,electrical -j 12`` judged it (its own extraction,
+both modes, SS, TT and FF). Every timing item passed; the slack class failed only on its
+pending row, which had nothing left to hold:
+
+========================== ==================== ====================
+Figure                     run closure-2        trial b
+========================== ==================== ====================
+Setup SS / TT / FF, func   +0.36 / +159 / +224  +5.57 / +162 / +226
+Setup SS / TT / FF, shift  +208 / +435 / +560   +239 / +449 / +567
+Hold SS / TT / FF, func    +4.5 / +3.8 / -7.0   +4.3 / +7.1 / +3.0
+Hold SS / TT / FF, shift   -1.6 / -5.5 / -7.0   +4.3 / +7.1 / +3.0
+Port registers from mean   36.9 / 36.9 / 40.2   39.4 / 27.9 / 24.7
+Register skew (sign-off)   78.7 ps              81.1 ps
+Clock-pin slew at TT       50.2 ps              52.2 ps
+Data slew, worst at TT     208 ps               243 ps
+========================== ==================== ====================
+
+The worst hold at FF is now a register path (``u_lstm.p6_low[19]`` into the scan input
+of ``u_norm.g_total[1].value[23]``, +3.0 ps), and the worst setup at SS
+``u_array.g_column[1].g_lane[2].u_lane.load_bias`` into ``acc[562]`` (+5.57 ps).
+
+Not run on trial b: the other sign-off classes (drc, lvs, routing, power, ir, record and
+the rest), the views, the hand-off and every own check, power included; its power ratios
+are therefore not known, and its hold buffers (4,662 against 4,423) add data-path load.
+Trial b's detailed route ran at 8 threads where ``make signoff`` runs 12, so a clean run
+will not repeat its routing exactly. Sign-off's register skew of 81.1 ps has no bar of
+its own; the plan's 80 ps budget is judged by ``flow/report_clock_tree.tcl``, which was
+not run on trial b. A make invocation between the trial's routing and its fill restarted
+the hold stage because the flow scripts had been rewritten with equal content; it was
+stopped before it wrote anything but the stage log (so trial b's hold-stage log is lost,
+and its figures above were read before), and the trial's stage databases were re-dated
+so that fill and GDS ran on them.
