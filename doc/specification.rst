@@ -504,6 +504,9 @@ Ungated flops                   one ``BUFx4`` ahead of each leaf's ungated flops
                                 then padded as above
 Leaf balance                    a ``BUFx2`` delay ahead of each leaf that is more
                                 than 10 ps early, in up to four rounds
+Early register groups           a ``BUFx2`` delay at the clock input of each clone
+                                or buffer whose registers arrive more than 64 ps
+                                before the latest register, in up to two rounds
 Memories                        up to 40 ps ahead of the registers (leaf
                                 balance counts them 40 ps late)
 Layers                          M4 to M7, sized for M5 wire

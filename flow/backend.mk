@@ -31,6 +31,7 @@ export CTS_MEMORY_LEAD     = 40
 export CTS_PAD_BUFFER      = BUFx4_ASAP7_75t_L
 export CTS_BALANCE_ROUNDS  = 4
 export CTS_BALANCE_TOLERANCE = 10
+export CTS_TRIM_WINDOW     = 64
 export CLOCK_SKEW_BUDGET   = 80
 # A leaf buffer of the memories' clocks lands between macros, further from a
 # free site than the default search reaches.

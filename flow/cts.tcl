@@ -258,6 +258,52 @@ for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
   }
 }
 utl::info FLOW 45 "$delays delay buffers ahead of early leaves"
+
+# Early register groups
+# The tolerances above add up, so the registers of a few clones and match
+# buffers still arrive up to 75 ps apart, and later stages widen that by a few
+# ps. Each group of registers on one driver that arrives more than
+# CTS_TRIM_WINDOW before the latest register of its clock gets a delay buffer at
+# the driver's clock input. Below a parent gate that buffer switches only while
+# its unit runs.
+proc clock_input {cell} {
+  foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+    if {[string match */CLK [get_full_name $pin]] || [string match */A [get_full_name $pin]]} {
+      return $pin
+    }
+  }
+  return ""
+}
+set before $pads
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  foreach clock [all_clocks] {
+    set groups [dict create]
+    set latest 0.0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[is_macro $pin]} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+      dict lappend groups [get_full_name $driver] $arrival
+      if {$arrival > $latest} {
+        set latest $arrival
+      }
+    }
+    dict for {driver arrivals} $groups {
+      set cell [get_cells $driver]
+      set master [get_property $cell ref_name]
+      if {![string match ICG* $master] && ![string match BUF* $master]} {
+        continue
+      }
+      if {[lindex [lsort -real $arrivals] 0] < $latest - $::env(CTS_TRIM_WINDOW)} {
+        pad $::env(CTS_DELAY_BUFFER) [list [clock_input $cell]]
+      }
+    }
+  }
+}
+utl::info FLOW 49 "[expr {$pads - $before}] delay buffers ahead of early register groups"
 detailed_placement -max_displacement $::env(CTS_MAX_DISPLACEMENT)
 
 # Port budgets follow the tree
