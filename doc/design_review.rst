@@ -5,7 +5,7 @@ The plan was reviewed before design work against the requirements and the plan a
 with concrete cases worked through it by hand. A second reading of the plan
 and the requirements added cases 13 to 16. Nothing was run in either review. Cases 17
 to 26 come from a reading of runs full-pass and full-pass-eco, case 27 from run
-closure-1, and cases 28 and 29 from run closure-2. Each row gives the failing case, its
+closure-1, cases 28 and 29 from run closure-2, and case 30 from run closure-3. Each row gives the failing case, its
 severity, the fix taken into the specification, and the test or run that covers it.
 Bench runs are named as in the verification document.
 
@@ -241,13 +241,24 @@ Bench runs are named as in the verification document.
      - The frame port is repaired with a 45 ps margin and the weight port with 20 ps in
        the flow only, the hold stage may add up to 10% buffers, and the threshold swap
        works to a 5 ps setup margin (``runs/closure-2.rst``, Hold trials after the run).
-       Open until a clean-checkout run is signed off with it.
-     - Trial b after run closure-2 (flow's extraction); next clean-checkout run
+       Run closure-3 met hold at every corner in both modes, +3.0 ps at FF.
+     - Run closure-3 (sign-off slack)
    * - 29
      - In run closure-2 ``rst_cfg_n`` missed hold in the shift mode by 1.6 and 5.5 ps
        at SS and TT. The shift SDC times the reset ports for hold; the flow times only
        the functional mode, whose SDC leaves them out of hold, so nothing repaired them.
      - moderate
      - The flow's hold margins give the reset ports the shift mode's hold requirement, in
-       the hold and global-route stages only.
-     - Trial b after run closure-2; next clean-checkout run
+       the hold and global-route stages only. Run closure-3 met shift-mode hold at
+       every corner (+4.3, +7.1 and +3.0 ps).
+     - Run closure-3 (sign-off slack)
+   * - 30
+     - In run closure-3 the clock report read 80.6 ps of register skew on ``clk``
+       against the plan's 80 ps. The tolerances of the clone, depth and leaf steps add
+       up (74.6 ps at the tree), and later legalizing lengthened a long level-2 tree
+       net by another 6.5 ps at the late end.
+     - moderate
+     - A delay buffer at the clock input of every clone or buffer whose registers arrive
+       more than 64 ps before the latest register (``runs/closure-3.rst``, Why the skew
+       grew): 62.9 ps at the tree on run closure-3's placement.
+     - Run closure-4 (clock report)

@@ -7,17 +7,16 @@ to 256 encoder frames, vocabulary projection of up to 4,096 entries) on a 4 x 8 
 INT8 multiply-accumulate lanes. It is one flat ASAP7 block with eight SRAM macros, built
 for 943 ps at SS (0.63 V, 100 C) with two-level clock gating and operand isolation.
 
-**Status: not signed off.** One class is open: hold misses by 7.0 ps at FF on frame-port
-inputs into the frame store's entry registers, and in the shift mode by 1.6 and 5.5 ps
-at SS and TT on `rst_cfg_n`. Every other sign-off check passes, setup is met at every
-corner (by 0.36 ps at SS), and every own check passes, the idle and partial-load power
-ratios (13.7% and 54.8%) included. The figures below come from run closure-2, the second
-`make signoff` run in one go from a clean checkout (commit 40d5fb8, RTL frozen at
-1eb1f10, the parent-gate clock plan of c48792d), recorded in `runs/closure-2.rst`, unless
-a row names another run. It ended `SIGNOFF FAIL` on the open hold and on three recorded
-figures that the new clock plan had moved (cell area, wire length, endpoints under
-exceptions); with the record renewed, sign-off of the same database reads `SIGNOFF OPEN`
-(see Release).
+**Status: not signed off.** Run closure-3, a clean checkout of commit 891eee5 through
+`make signoff`, ended `SIGNOFF PASS`: setup and hold are met at every corner in both
+modes (+5.57 ps setup at SS, +3.0 ps hold at FF). One own check failed there, the clock
+report, which read 80.6 ps of register skew against the plan's 80 ps budget
+(`runs/closure-3.rst`). Main's clock tree now delays the early register groups for it,
+and no clean-checkout run has yet been made with that step. The table below still gives
+run closure-2 (commit 40d5fb8, RTL frozen at 1eb1f10, the parent-gate clock plan of
+c48792d, recorded in `runs/closure-2.rst`) unless a row names another run. Closure-2
+ended `SIGNOFF FAIL` on hold misses of 7.0 ps at FF on frame-port inputs and of 1.6 and
+5.5 ps in the shift mode on `rst_cfg_n`, which closure-3 closed (see Release).
 
 ![Routed layout, M3 to M7](runs/layout.png)
 
@@ -103,41 +102,30 @@ The design is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Open items
 
-The run records in `runs/` give the causes. `signoff/pending` is empty: on main's flow
-the slack check passes (trial b below), so a row for the hold misses of run closure-2
-would fail it; sign-off of run closure-2's own database therefore fails on slack.
+The run records in `runs/` give the causes. `signoff/pending` is empty, and run closure-3
+passed every sign-off check without a pending row.
 
-- Run closure-2 misses hold at FF by up to 7.0 ps on 15 frame-port inputs into the frame
-  store's entry registers, in both modes, and in the shift mode by 1.6 and 5.5 ps at SS
-  and TT on `rst_cfg_n` into `u_rst_cfg.stage1`. From global route to extraction the
-  clock arrivals of the entry registers fell less than the mean register arrival that
-  times the port, which took up to 43 ps of hold from these inputs (design review cases
-  28 and 29). Main's flow (after run closure-2) repairs the frame port with a 45 ps
-  margin and the reset ports for the shift mode's hold, lets the hold stage add up to
-  10% buffers and swaps thresholds to a 5 ps setup margin. Trial b, which reran
-  closure-2 from its scan order with these changes, met setup (+5.57 ps at SS) and hold
-  (+3.0 ps at FF) at every corner in both modes by sign-off's slack, clocks and
-  electrical checks (`runs/closure-2.rst`, Hold trials after the run). Its other
-  sign-off classes, power and own checks were not run, and no clean-checkout run or
-  hand-off has been made with this flow.
-- Setup at SS is met by only 0.36 ps in run closure-2.
+- Run closure-3 passed sign-off, but its register skew of 80.6 ps by the clock report
+  is over the plan's 80 ps budget (design review case 30). On run closure-3's
+  placement, main's new clock-tree step brought it to 62.9 ps at the tree; the routed
+  result is not yet known.
+- Run closure-2's hold misses (7.0 ps at FF on 15 frame-port inputs, 1.6 and 5.5 ps in
+  the shift mode on `rst_cfg_n`) were closed by the hold margins of commit 891eee5 and
+  met in run closure-3 (design review cases 28 and 29).
 - The power ratios are met with thin margins: 13.7% idle (limit 15%) and 54.8% partial
-  (limit 55%) in run closure-2; trial b's were not measured.
-- Register skew is 79.3 ps by the clock report (budget 80 ps) in run closure-2, and 81.1
-  ps by sign-off's measure in trial b, where the clock report was not run.
+  (limit 55%) in runs closure-2 and closure-3.
 - The routed buffer ECO (`runs/eco-buffer.rst`) has not yet routed clean, so it is not
   part of `make signoff`.
 
 ## Release
 
 Release 1.0 is commit 04691f1, judged by run closure-1 (`runs/closure-1.rst`). The
-current hand-off is from run closure-2, commit 40d5fb8: `make signoff` from a clean
-clone in one go (2 h 22 min), which ended `SIGNOFF FAIL` (27 checks passed; slack open;
-record failed on three figures that the parent gates moved) with every own check
-passing. `make handoff RUN=closure-2` built the hand-off folder from that database with no
-uncommitted change (doc/integration.rst). The block is not signed off, and its misses
-are listed under Open items.
+current hand-off is from run closure-3, commit 891eee5: `make signoff` from a clean
+clone in one go (2 h 31 min), which ended `SIGNOFF PASS` (29 checks passed, record
+passed against `runs/signoff.csv`) with every own check passing but the clock report.
+`make handoff RUN=closure-3` built the hand-off folder from that database with no
+uncommitted change (doc/integration.rst). Because the clock report failed, the block is
+not signed off.
 
-On the same database, with the pending list renewed to the hold misses, `signoff run
---record` ended `SIGNOFF OPEN` (27 passed, slack open) and wrote `runs/signoff.csv`. A
-`--release` run was not made, since its slack class is open.
+`runs/signoff.csv` was written by `signoff run --record` on run closure-2's database,
+with the pending list then renewed to its hold misses (`SIGNOFF OPEN`, 27 passed).
