@@ -202,6 +202,7 @@ test_targets_check: $(TARGETS_DB) $(FLOW_DIR)/check_targets.py $(TIGHT_LIMITS) |
 CTS_DB ?= $(BUILD_DIR)/final.odb
 clock_tree_report: $(CTS_DB) $(FLOW_DIR)/report_clock_tree.tcl $(FLOW_DIR)/load.tcl $(FUNC_SDC) | $(LOG)
 	STAGE_INPUT=$< REPORT=$(BUILD_DIR)/clock_tree.rpt $(OPENROAD) $(FLOW_DIR)/report_clock_tree.tcl 2>&1 | tee $(LOG)/clock_tree.log
+	STAGE_INPUT=$< CLOCK_REPORT_CORNER=fast REPORT=$(BUILD_DIR)/clock_tree_fast.rpt $(OPENROAD) $(FLOW_DIR)/report_clock_tree.tcl 2>&1 | tee $(LOG)/clock_tree_fast.log
 
 # The clock report must stop when a register clock pin has no arrival, and
 # when the skew is over the budget

@@ -1,6 +1,8 @@
-# Insertion delay and skew of each clock at SS, on a database with a built tree
-# Slow corner alone, propagated clocks
-set ::env(FLOW_CORNERS) slow
+# Insertion delay and skew of each clock at one corner, on a database with a built tree
+# One corner alone (SS unless CLOCK_REPORT_CORNER says fast), propagated clocks
+set corner [expr {[info exists ::env(CLOCK_REPORT_CORNER)] ? $::env(CLOCK_REPORT_CORNER) : "slow"}]
+set corner_label [dict get {slow SS fast FF} $corner]
+set ::env(FLOW_CORNERS) $corner
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
@@ -33,7 +35,7 @@ foreach pin [all_registers -clock_pins] {
 
 # Report
 set report [open $::env(REPORT) w]
-puts $report "Clock tree of [file tail $::env(STAGE_INPUT)] at SS, functional mode, placement-estimated parasitics"
+puts $report "Clock tree of [file tail $::env(STAGE_INPUT)] at $corner_label, functional mode, placement-estimated parasitics"
 puts $report "Late rising arrivals at the clock pins (ps), skew is the latest minus the earliest\n"
 puts $report [format "%-8s %-10s %6s %9s %9s %9s %9s" clock sinks count min mean max skew]
 set extremes {}
@@ -72,6 +74,7 @@ puts $report [join $extremes "\n"]
 puts $report [format "\n%d register and macro clock pins without a propagated arrival" [llength $missing]]
 
 # Register skew against the plan's budget
+# The budget is set at SS. FF, where every delay is shorter, is held to it too.
 set over {}
 foreach name [array names skew] {
   set verdict [expr {$skew($name) <= $::env(CLOCK_SKEW_BUDGET) ? "PASS" : "FAIL"}]
