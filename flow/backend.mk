@@ -62,6 +62,11 @@ export DRT_END_ITER = 64
 # port hold margin still had six cells to swap after the fourth round.
 export ECO_SWAP_ROUNDS = 8
 export ECO_SWAP_MARGIN = 5
+# Paths under the hold margin (ps) move one cell one flavour slower. Run
+# closure-4 missed hold by 0.91 ps at FF on one scan input wired straight from
+# the flop before it, after the global-route stage had left it at +0.44 ps.
+export ECO_HOLD_SWAP_MARGIN = 3
+export ECO_HOLD_SETUP_SLACK = 40
 
 # Fill and GDS
 # Fill goes in after detailed routing, so it holds no decap cells, whose M1
