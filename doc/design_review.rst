@@ -5,7 +5,8 @@ The plan was reviewed before design work against the requirements and the plan a
 with concrete cases worked through it by hand. A second reading of the plan
 and the requirements added cases 13 to 16. Nothing was run in either review. Cases 17
 to 26 come from a reading of runs full-pass and full-pass-eco, case 27 from run
-closure-1, cases 28 and 29 from run closure-2, and case 30 from run closure-3. Each row gives the failing case, its
+closure-1, cases 28 and 29 from run closure-2, case 30 from run closure-3 and case 31 from run
+closure-4. Each row gives the failing case, its
 severity, the fix taken into the specification, and the test or run that covers it.
 Bench runs are named as in the verification document.
 
@@ -260,5 +261,16 @@ Bench runs are named as in the verification document.
      - moderate
      - A delay buffer at the clock input of every clone or buffer whose registers arrive
        more than 64 ps before the latest register (``runs/closure-3.rst``, Why the skew
-       grew): 62.9 ps at the tree on run closure-3's placement.
+       grew): 62.9 ps at the tree on run closure-3's placement. Routed, in run
+       closure-4: 67.6 ps by the clock report and 68.7 ps by sign-off.
      - Run closure-4 (clock report)
+   * - 31
+     - In run closure-4 one scan input missed hold at FF by 0.91 ps in both modes. It is
+       wired straight from ``QN`` of the flop before it on the chain, so no cell lies
+       between them, and the global-route stage had left it at +0.44 ps.
+     - moderate
+     - The threshold-swap stage moves one cell of every path under 3 ps of hold one
+       flavour slower, the driver with the most setup slack (at least 40 ps), the
+       launching flop included. On run closure-4's routed database it swapped 4 cells:
+       sign-off hold +3.39 ps, setup +6.21 ps (``runs/closure-4.rst``).
+     - Run closure-4 (sign-off slack after the swap); run closure-5

@@ -1,7 +1,7 @@
 # Threshold swap ECO on the routed database with extracted parasitics
 # The LVT, RVT and SLVT version of a cell share its outline and pins, so a swap
 # needs no new routing. Setup and slew misses move their cells one flavour
-# faster, round by round, and hold is left to the next routed ECO.
+# faster, and the last hold misses one cell one flavour slower, round by round.
 source $::env(FLOW_DIR)/load.tcl
 
 # Extracted parasitics at both corners
