@@ -140,6 +140,16 @@ macros aside). Commits are those of the RTL and flow that the run used.
      - 0 router markers, 0 DRC violations
      - 73,928 synthesized, 80,728 placed
      - 11,171 um2 (placed)
+   * - closure-4
+     - fa1eed3
+     - clean-checkout ``make signoff``: GDS, every sign-off check, own checks
+     - +6.21 (extracted)
+     - 0.00
+     - -0.91 at FF (extracted)
+     - 0
+     - 0 router markers, 0 DRC violations
+     - 73,928 synthesized, 80,716 placed
+     - 11,171 um2 (placed)
 
 Slack in the full-pass and closure rows is sign-off's, from extracted parasitics at each corner.
 
@@ -147,7 +157,9 @@ Records: ``first-placement.rst``, ``first-cts-attempt.rst``, ``clock-tree.rst``,
 ``clock-plan.rst`` (cloned gates, parent gates and the balanced register tree),
 ``closure-1.rst`` (the first clean-checkout ``make signoff``), ``closure-2.rst`` (the
 second, with parent gates, and the hold trials after it), ``closure-3.rst`` (the third,
-which passed sign-off and missed the plan's skew budget by 0.6 ps), ``closure-2-trial.rst`` (hold margins
+which passed sign-off and missed the plan's skew budget by 0.6 ps), ``closure-4.rst`` (the
+fourth, which closed the skew budget and missed hold by 0.91 ps, and the hold swap on its
+database), ``closure-2-trial.rst`` (hold margins
 before routing), ``eco-buffer.rst`` (the routed buffer
 ECO, not yet clean), ``rows.rst`` (3 against 4
 array rows),
