@@ -272,5 +272,6 @@ Bench runs are named as in the verification document.
      - The threshold-swap stage moves one cell of every path under 3 ps of hold one
        flavour slower, the driver with the most setup slack (at least 40 ps), the
        launching flop included. On run closure-4's routed database it swapped 4 cells:
-       sign-off hold +3.39 ps, setup +6.21 ps (``runs/closure-4.rst``).
-     - Run closure-4 (sign-off slack after the swap); run closure-5
+       sign-off hold +3.39 ps, setup +6.21 ps (``runs/closure-4.rst``). Run closure-5,
+       from a clean checkout: hold +4.29 ps at SS and +3.72 ps at FF, ``SIGNOFF PASS``.
+     - Run closure-5 (sign-off slack)

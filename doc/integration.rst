@@ -3,8 +3,8 @@ SHIPROCK-ARE integration notes
 
 SHIPROCK-ARE is delivered as one hardened ASAP7 block with eight SRAM macros, a die of
 316.494 x 159.840 um with its signal pins on the south and west edges and its supply
-pins on M9. The block is not signed off yet. The figures on this page come from run
-closure-2 (a clean checkout of commit 40d5fb8 through ``make signoff``) and from the
+pins on M9. The figures on this page come from run closure-5 (a clean checkout of
+commit 7089e79 through ``make signoff``, which ended ``SIGNOFF PASS``) and from the
 sign-off of that run, unless a figure names another run. The open items are listed
 at the end. The ports, words, registers and ordering rules are in the interface
 document (SHIPROCK-ARE interface).
@@ -107,7 +107,7 @@ running the height of the core. The chip grid meets them from above. M8 carries
 horizontal straps of the same width and pitch, and sparse M7 straps join them to the M6
 and M5 straps below. Signals use M2 to M7 and never M8 or M9.
 
-Sign-off of run closure-2 measured a static drop of 1.37% (9.6 mV) on ``VDD`` and
+Sign-off of run closure-5 measured a static drop of 1.37% (9.6 mV) on ``VDD`` and
 1.06% (7.5 mV) on ``VSS``, fed ideally at all 15 straps of each net. It assumes the
 65.5 mW of the sign-off workload at TT, about 94 mA at 0.70 V, with 43.9 mW of it in
 the memories, from their Liberty views and the specification's 3.0 mW per 256x256 and
@@ -120,27 +120,27 @@ Clocks
 ------
 
 ``clk`` (943 ps) and ``clk_cfg`` (5 ns) are asynchronous to each other. The table gives
-the clock insertion from each clock pin in run closure-2. The mean is over every register
+the clock insertion from each clock pin in run closure-5. The mean is over every register
 clock pin, the memories and clock gates left out, as the views step prints it. The
 models' ``min_clock_tree_path`` and ``max_clock_tree_path`` give the earliest and latest
 registers. Sign-off measures the same mean with a BUFx2 driving the clock port, which
-adds about 56 ps at SS.
+adds about 57 ps at SS.
 
 ============ ====== ================== =====================
 Clock        Corner Mean from the pin  Sign-off mean, with
                                        the BUFx2 driver
 ============ ====== ================== =====================
-``clk``      SS     398 ps             455 ps
-``clk``      FF     245 ps             263 ps
+``clk``      SS     402 ps             459 ps
+``clk``      FF     247 ps             266 ps
 ``clk_cfg``  SS     96 ps              114 ps
 ``clk_cfg``  FF     57 ps              65 ps
 ============ ====== ================== =====================
 
 The port budgets count from the mean arrival at the block's registers. For chip-level
-balancing, the clock must therefore reach the block's ``clk`` pin about 398 ps (SS) and
-245 ps (FF) before it reaches the neighbours' flops on the frame, weight, token and score
+balancing, the clock must therefore reach the block's ``clk`` pin about 402 ps (SS) and
+247 ps (FF) before it reaches the neighbours' flops on the frame, weight, token and score
 ports, and ``clk_cfg`` about 96 ps and 57 ps before the register port's requester. Every
-port register lies within 41 ps of the mean at every corner. The clock gates are cloned
+port register lies within 32 ps of the mean at every corner. The clock gates are cloned
 beside their flops and hang on parent gates of the same enable, with delay padding below
 the gates, on one balanced tree (specification, Clock tree).
 
@@ -266,22 +266,21 @@ Chain                       Clock      Flops
 both clocks run at 10 ns (100 MHz), ``scan_en`` also opens every clock gate, and the
 scan ports, ``scan_en`` and ``scan_mode`` have 3.0 ns budgets against their domain's
 clock. In functional use both test controls are held low. Sign-off of run
-closure-2 met setup in shift mode at every corner (worst 208 ps at SS), and hold fails
-on the frame-port inputs at FF, as in the functional mode, and on ``rst_cfg_n`` at SS and
-TT. The project's own shift simulation passed all nine chains on the routed netlist of
-run closure-2.
+closure-5 met setup in shift mode at every corner (worst 216 ps at SS) and hold too
+(worst 3.7 ps at FF). The project's own shift simulation passed all nine chains on the
+routed netlist of run closure-5.
 
 Power
 -----
 
 Standard-cell power at TT over one decoder step, on the routed netlist with its SPEF
-(``make power``, run closure-2):
+(``make power``, run closure-5):
 
 ============================== ========= ============ ==================
 Run                            Power     Of full load Limit
 ============================== ========= ============ ==================
-Full load (``test=workload``)  21.17 mW  100%
-Partial load (two of eight)    11.61 mW  54.8%        55%
+Full load (``test=workload``)  21.19 mW  100%
+Partial load (two of eight)    11.62 mW  54.8%        55%
 Idle, clocks running           2.90 mW   13.7%        15%
 ============================== ========= ============ ==================
 
@@ -294,8 +293,8 @@ estimate.
 DRC markers
 -----------
 
-Sign-off of run closure-2 ran the kit's deck on 103 of the die's 512 windows and
-judged 0 violations. It left 46,259 markers in 15 rules that stock ASAP7 blocks break
+Sign-off of run closure-5 ran the kit's deck on 103 of the die's 512 windows and
+judged 0 violations. It left 46,331 markers in 15 rules that stock ASAP7 blocks break
 too. The table gives the classes as counted in run full-pass-eco (45,430 markers in 16
 rules):
 
@@ -317,19 +316,8 @@ The memories have no layout in the kit, so the deck saw them as their LEF pins o
 Open items
 ----------
 
-Run closure-2 misses hold:
-
-================ =====================================================================
-Item             Figure
-================ =====================================================================
-Hold             -7.0 ps at FF in both modes on 15 endpoints, ``frame_data`` inputs
-                 into the frame store's entry registers; in the shift mode -1.6 and
-                 -5.5 ps at SS and TT on ``rst_cfg_n`` into ``u_rst_cfg.stage1``
-================ =====================================================================
-
-Setup is met at every corner (+0.36 ps at SS), and the clock, slew and capacitance
-checks pass. The flow after run closure-2 repairs both misses before routing; a trial
-of it from the same scan order met hold and setup at every corner by sign-off's slack
-check (``runs/closure-2.rst``), and no hand-off has been built from it yet. The
-comparison of the Liberty arcs with sign-off above is from run full-pass-eco and has
-not been repeated on runs closure-1 and closure-2.
+Nothing is open in sign-off or in the project's own checks. Setup at SS is met by 6.20
+ps and hold at FF by 3.72 ps, and the partial-load power ratio lies 0.16 points under its
+limit, so small changes at the chip level (a heavier load on an output, a slower input
+slew) can use these margins up. The comparison of the Liberty arcs with sign-off above
+is from run full-pass-eco and has not been repeated on the closure runs.

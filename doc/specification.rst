@@ -511,7 +511,7 @@ Memories                        up to 40 ps ahead of the registers (leaf
                                 balance counts them 40 ps late)
 Layers                          M4 to M7, sized for M5 wire
 Insertion delay, core clock     about 560 ps at SS with placement estimates
-                                (455 ps extracted, run closure-2)
+                                (459 ps extracted, run closure-5)
 Register skew, core clock       at most 80 ps at SS
 Port registers                  within 47 ps (5% of the period) of the mean
                                 arrival at every corner
@@ -533,30 +533,30 @@ Size
 ----
 
 The plan first counted about 52,000 cells. The placed design at four array rows has
-80,651 standard cells (11,167 um2) in run closure-2, with clock tree, parent gates, delay
+80,716 standard cells (11,171 um2) in run closure-5, with clock tree, parent gates, delay
 padding, repair and hold buffers, and that count is now the planned size (run closure-1,
 before the parent gates, had 77,283). Three rows would save about 6,400 cells but raise
 partial-load power to 55.1% of full load, so four rows stay (run rows). The split by unit
-comes from ``flow/unit_cells.py`` on the final database of run closure-2, which counts
+comes from ``flow/unit_cells.py`` on the final database of run closure-5, which counts
 each buffer with the unit of most of its loads and finds one cell fewer than sign-off:
 
 ==================== ======== ==========
 Unit                 Cells    Area (um2)
 ==================== ======== ==========
-``u_array``          20,511   2,884
-``u_frame_store``    9,858    998
+``u_array``          20,503   2,882
+``u_frame_store``    9,932    1,004
 ``u_scorer``         9,581    1,326
-``u_lstm``           8,644    1,320
-``u_norm``           8,278    1,228
-``u_seq``            7,349    1,090
-``u_drain``          5,585    842
-``u_requant``        4,238    622
-``u_weight_buffer``  3,623    505
-``u_state_store``    1,689    159
-``u_regs``           731      112
+``u_lstm``           8,625    1,318
+``u_norm``           8,287    1,229
+``u_seq``            7,330    1,089
+``u_drain``          5,601    843
+``u_requant``        4,234    622
+``u_weight_buffer``  3,629    506
+``u_state_store``    1,693    159
+``u_regs``           735      112
 ``u_bridge``         525      77
-Top and resets       38       5
-Total                80,650   11,167
+Top and resets       40       5
+Total                80,715   11,171
 ==================== ======== ==========
 
 Floorplan

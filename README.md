@@ -7,16 +7,13 @@ to 256 encoder frames, vocabulary projection of up to 4,096 entries) on a 4 x 8 
 INT8 multiply-accumulate lanes. It is one flat ASAP7 block with eight SRAM macros, built
 for 943 ps at SS (0.63 V, 100 C) with two-level clock gating and operand isolation.
 
-**Status: not signed off.** Run closure-3, a clean checkout of commit 891eee5 through
-`make signoff`, ended `SIGNOFF PASS`: setup and hold are met at every corner in both
-modes (+5.57 ps setup at SS, +3.0 ps hold at FF). One own check failed there, the clock
-report, which read 80.6 ps of register skew against the plan's 80 ps budget
-(`runs/closure-3.rst`). Main's clock tree now delays the early register groups for it,
-and no clean-checkout run has yet been made with that step. The table below still gives
-run closure-2 (commit 40d5fb8, RTL frozen at 1eb1f10, the parent-gate clock plan of
-c48792d, recorded in `runs/closure-2.rst`) unless a row names another run. Closure-2
-ended `SIGNOFF FAIL` on hold misses of 7.0 ps at FF on frame-port inputs and of 1.6 and
-5.5 ps in the shift mode on `rst_cfg_n`, which closure-3 closed (see Release).
+**Status: signed off.** Run closure-5, a clean checkout of commit 7089e79 (RTL frozen at
+1eb1f10) through `make signoff` in one go, ended `SIGNOFF PASS`, and every own check
+passed on the same databases. Setup is met at every corner in both modes (+6.20 ps at
+SS), hold too (+4.29 ps at SS, +3.72 ps at FF), register skew is 67.6 ps against the
+plan's 80 ps, and the idle and partial-load power ratios are 13.7% and 54.8%. The
+figures below come from run closure-5, recorded in `runs/closure-5.rst`, unless a row
+names another run.
 
 ![Routed layout, M3 to M7](runs/layout.png)
 
@@ -29,28 +26,28 @@ ended `SIGNOFF FAIL` on hold misses of 7.0 ps at FF on frame-port inputs and of 
 | Scores bit-exact against the model | all runs | every bench run, RTL and both netlists | sign-off bench, gatesim |
 | Line and branch coverage | 90% | 99.7%, 98.0% | sign-off coverage |
 | Mutants caught | 85% and 70% | 93.3% and 100%, 2 survivors shown equivalent in doc/verification.rst | sign-off mutants |
-| Cells | planned size (doc/specification.rst, Size) | 73,928 synthesized, 80,651 placed | sign-off size, placement |
+| Cells | planned size (doc/specification.rst, Size) | 73,928 synthesized, 80,716 placed | sign-off size, placement |
 | Starting utilization | 54% | 54.0% at the floorplan, 57.9% routed | flow floorplan, sign-off placement |
 | Outline | about 2:1, die at most 50,700 um2 | 316.494 x 159.840 um, 50,588 um2 (1.98:1) | sign-off goals, `flow/check_targets.py` |
-| Setup, func, SS / TT / FF | 0 | +0.36 / +159 / +224 ps | sign-off slack |
-| Setup, shift at 10 ns, SS / TT / FF | 0 | +208 / +435 / +560 ps | sign-off slack |
-| Hold, func, SS / TT / FF | 0 | +4.5 / +3.8 / -7.0 ps, frame-port inputs at FF (open) | sign-off slack |
-| Hold, shift, SS / TT / FF | 0 | -1.6 / -5.5 / -7.0 ps, `rst_cfg_n` at SS and TT (open) | sign-off slack |
-| Port registers near the mean clock arrival | 5% of the period (47 ps) | 36.9 / 36.9 / 40.2 ps at SS / TT / FF | sign-off clocks |
-| Clock-pin slew at TT | 60 ps | 50.2 ps | sign-off clocks |
-| Register skew | 80 ps at SS (plan) | 78.7 ps by sign-off, 79.3 ps by the clock report | sign-off clocks, `flow/report_clock_tree.tcl` |
+| Setup, func, SS / TT / FF | 0 | +6.20 / +168 / +226 ps | sign-off slack |
+| Setup, shift at 10 ns, SS / TT / FF | 0 | +216 / +436 / +559 ps | sign-off slack |
+| Hold, func, SS / TT / FF | 0 | +4.29 / +8.47 / +3.72 ps | sign-off slack |
+| Hold, shift, SS / TT / FF | 0 | +4.29 / +8.47 / +3.72 ps | sign-off slack |
+| Port registers near the mean clock arrival | 5% of the period (47 ps) | 31.7 / 24.8 / 25.9 ps at SS / TT / FF | sign-off clocks |
+| Clock-pin slew at TT | 60 ps | 50.3 ps | sign-off clocks |
+| Register skew | 80 ps at SS (plan) | 68.7 ps by sign-off; 67.6 ps at SS and 54.4 ps at FF by the clock report | sign-off clocks, `flow/report_clock_tree.tcl` |
 | Data slew, capacitance, fanout | Liberty and SDC | met | sign-off electrical |
 | Clock gating | at least 90% of flops | 96.7% (9,607 of 9,937) | `flow/check_targets.py` |
-| SLVT share | at most 35% of cells | 9.7% | `flow/check_targets.py` |
-| Idle power | at most 15% of full load | 13.7% (2.90 of 21.17 mW) | `tests/power`, routed netlist with SPEF, TT |
-| Partial-load power | at most 55% of full load | 54.8% (11.61 of 21.17 mW) | `tests/power`, same |
+| SLVT share | at most 35% of cells | 9.65% (7,793 of 80,716) | `flow/check_targets.py` |
+| Idle power | at most 15% of full load | 13.7% (2.90 of 21.19 mW) | `tests/power`, routed netlist with SPEF, TT |
+| Partial-load power | at most 55% of full load | 54.8% (11.62 of 21.19 mW) | `tests/power`, same |
 | Static IR drop | 3% per rail | 1.37% (9.6 mV) on VDD, 1.06% on VSS | sign-off ir (memory power is an estimate) |
 | DRC, LVS, routing | clean | 0 violations, LVS pass, 0 router markers | sign-off drc, lvs, routing |
 | Scan chains | every flop, 9 chains | 9,937 flops, all nine chains shift | `tests/scan` on the routed netlist |
 
 The block's power in the sign-off workload is 65.5 mW, 43.9 mW of it in the memories,
 whose typical-only views make it an estimate. Insertion delay of the core clock (sign-off's
-mean register arrival) is 455, 332 and 263 ps at SS, TT and FF.
+mean register arrival) is 459, 335 and 266 ps at SS, TT and FF.
 
 ## Layout of the repository
 
@@ -89,11 +86,11 @@ netlist. `make signoff` rebuilds all of that from a clean checkout, runs
 and then the project's own checks (`make own`): the scan shift through every chain
 (`tests/scan`), the four-state reset check, the standard-cell power of the full, partial
 and idle runs (`tests/power`), clock gating, SLVT share and outline
-(`flow/check_targets.py`) and the clock tree's insertion delay and skew against the
+(`flow/check_targets.py`) and the clock tree's insertion delay and skew at SS and FF against the
 plan's budget (`flow/report_clock_tree.tcl`). Each own check also runs once on its
-committed bad input and must fail there. In run closure-2 the whole `make signoff` took 2 h 22 min:
-the flow 84 minutes at 12 threads, sign-off about 33 minutes and the own checks about 25
-minutes, and detailed routing peaked at 31.8 GB of memory. `make handoff RUN=name` then collects GDS, LEF, Liberty and
+committed bad input and must fail there. In run closure-5 the whole `make signoff` took 2 h 37 min:
+the flow 95 minutes at 12 threads, sign-off about 40 minutes and the own checks about 22
+minutes, and detailed routing peaked at 30.8 GB of memory. `make handoff RUN=name` then collects GDS, LEF, Liberty and
 SPEF at SS and FF, the netlist, both SDCs, the pin list (`doc/pins.csv`), the scan
 chains and the power figures under `build/handoff`, with a manifest of sizes, checksums,
 commit and run (doc/integration.rst).
@@ -102,30 +99,22 @@ The design is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Open items
 
-The run records in `runs/` give the causes. `signoff/pending` is empty, and run closure-3
-passed every sign-off check without a pending row.
+The run records in `runs/` give the causes. `signoff/pending` is empty.
 
-- Run closure-3 passed sign-off, but its register skew of 80.6 ps by the clock report
-  is over the plan's 80 ps budget (design review case 30). On run closure-3's
-  placement, main's new clock-tree step brought it to 62.9 ps at the tree; the routed
-  result is not yet known.
-- Run closure-2's hold misses (7.0 ps at FF on 15 frame-port inputs, 1.6 and 5.5 ps in
-  the shift mode on `rst_cfg_n`) were closed by the hold margins of commit 891eee5 and
-  met in run closure-3 (design review cases 28 and 29).
 - The power ratios are met with thin margins: 13.7% idle (limit 15%) and 54.8% partial
-  (limit 55%) in runs closure-2 and closure-3.
+  (limit 55%), 0.16 points below the limit.
+- Setup at SS is met by 6.20 ps and hold at FF by 3.72 ps. The threshold-swap stage
+  works only on paths under 5 ps of setup or 3 ps of hold, so little more margin is
+  left than that.
 - The routed buffer ECO (`runs/eco-buffer.rst`) has not yet routed clean, so it is not
-  part of `make signoff`.
+  part of `make signoff`. The last hold misses are mended by the threshold swap instead
+  (design review case 31).
 
 ## Release
 
 Release 1.0 is commit 04691f1, judged by run closure-1 (`runs/closure-1.rst`). The
-current hand-off is from run closure-3, commit 891eee5: `make signoff` from a clean
-clone in one go (2 h 31 min), which ended `SIGNOFF PASS` (29 checks passed, record
-passed against `runs/signoff.csv`) with every own check passing but the clock report.
-`make handoff RUN=closure-3` built the hand-off folder from that database with no
-uncommitted change (doc/integration.rst). Because the clock report failed, the block is
-not signed off.
-
-`runs/signoff.csv` was written by `signoff run --record` on run closure-2's database,
-with the pending list then renewed to its hold misses (`SIGNOFF OPEN`, 27 passed).
+current hand-off is from run closure-5, commit 7089e79: `make signoff` from a clean
+clone in one go (2 h 37 min), which ended `SIGNOFF PASS` (29 checks passed) with every own
+check passing. `make handoff RUN=closure-5` built the hand-off folder from that
+database with no uncommitted change (doc/integration.rst). `runs/signoff.csv` holds the
+figures of run closure-5, written by `signoff run --record` on its database.
