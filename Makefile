@@ -99,20 +99,30 @@ FINAL_ODB     := $(abspath build/flow/final.odb)
 POWER_SUMMARY := build/power/summary.json
 VIEWS         := build/flow/views
 
+SIGNOFF_RUN   := $(abspath build/signoff/shiprock_are)
+PORT_DIR      := build/flow/port_timing
+
+# The hand-off is built from the final database and sign-off's run of it. The
+# port timing sessions read sign-off's libraries and parasitics, and its
+# database must be the final one. Four sessions run at a time, three threads each.
 handoff:
 	test -n "$(RUN)" || { echo "error: name the run of the final database, make handoff RUN=..."; exit 1; }
 	test -f $(FINAL_ODB) -a -f build/flow/final.gds -a -f build/flow/final.v -a -f build/flow/scan_chains_ordered.txt
 	test $(POWER_SUMMARY) -nt build/flow/final.v || { echo "error: $(POWER_SUMMARY) is missing or older than the final netlist, run make power"; exit 1; }
 	$(FLOW) -q $(FINAL_ODB) $(abspath build/flow/final.gds) || { echo "error: the final database or GDS is older than its sources"; exit 1; }
+	cmp -s $(SIGNOFF_RUN)/layout/final.odb $(FINAL_ODB) || { echo "error: sign-off's run in $(SIGNOFF_RUN) is not of the final database, run make signoff"; exit 1; }
 	$(FLOW) views
+	rm -rf $(PORT_DIR)
+	$(FLOW) -j 4 SIGNOFF_RUN=$(SIGNOFF_RUN) HANDOFF_RUN=$(RUN) check_handoff_sdc check_models
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	$(FLOW) pin_table PIN_LIST=$(abspath $(HANDOFF))/shiprock_are_pins.csv
 	diff -q doc/pins.csv $(HANDOFF)/shiprock_are_pins.csv || { echo "error: doc/pins.csv differs from the final database, run make -f flow/Makefile pin_table and commit it"; exit 1; }
 	cp build/flow/final.gds $(HANDOFF)/shiprock_are.gds
 	cp $(VIEWS)/shiprock_are.lef $(VIEWS)/shiprock_are.v $(HANDOFF)/
-	for corner in slow fast; do cp $(VIEWS)/shiprock_are_$$corner.lib $(VIEWS)/shiprock_are_$$corner.spef $(HANDOFF)/; done
-	for mode in func shift; do cp constraints/$$mode.sdc $(HANDOFF)/shiprock_are_$$mode.sdc; done
+	for corner in slow fast; do cp $(PORT_DIR)/shiprock_are_$$corner.lib $(PORT_DIR)/shiprock_are_$${corner}_min.lib $(VIEWS)/shiprock_are_$$corner.spef $(HANDOFF)/; done
+	for mode in func shift; do for corner in SS:slow TT:typical FF:fast; do \
+	  cp $(PORT_DIR)/handoff_$${mode}_$${corner%%:*}.sdc $(HANDOFF)/shiprock_are_$${mode}_$${corner#*:}.sdc; done; done
 	cp build/flow/scan_chains_ordered.txt $(HANDOFF)/shiprock_are_scan_chains.txt
 	cp $(POWER_SUMMARY) $(HANDOFF)/shiprock_are_power.json
 	commit=$$(git rev-parse HEAD); changes=$$(git status --porcelain --untracked-files=no | wc -l); \

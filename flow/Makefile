@@ -35,7 +35,7 @@ STAGE_ENV = STAGE_INPUT=$< STAGE_OUTPUT=$@
 .PHONY: all synth floorplan macros pins pdn scan global_place stitch detail_place \
         cts scan_order hold global_route detail_route eco finish gds views \
         check_targets test_targets_check clock_tree_report test_clock_tree_report pictures \
-        timing ci check_constraints check_floorplan check_placed test_floorplan_check test_pin_list_check pin_list pin_table run_script clean_flow
+        timing port_timing check_handoff_sdc check_models ci check_constraints check_floorplan check_placed test_floorplan_check test_pin_list_check pin_list pin_table run_script clean_flow
 
 all: gds timing check_placed
 synth:        $(BUILD_DIR)/1_synth.v
@@ -184,6 +184,95 @@ $(VIEWS_SDC): $(FUNC_SDC)
 
 $(BUILD_DIR)/views/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/final.odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/load.tcl $(VIEWS_SDC) | $(LOG)
 	STAGE_INPUT=$< FUNC_SDC=$(VIEWS_SDC) FLOW_CORNERS=$* CLOCK_TREE_BUILT=1 $(OPENROAD) $(FLOW_DIR)/views.tcl 2>&1 | tee $(LOG)/18_views_$*.log
+
+# Hand-off timing: port timing, stand-alone SDC and checked models
+# The sessions read the final database with the libraries and parasitics of
+# sign-off's own run of each mode and corner (SIGNOFF_RUN, the folder of
+# make signoff), so make signoff comes first. Each session runs on its own
+# three threads; the views make the tool's models that write_models.py edits.
+SIGNOFF_RUN     ?= $(ROOT)/build/signoff/$(DESIGN_TOP)
+PORT_DIR        := $(BUILD_DIR)/port_timing
+PORT_MODES      := func shift
+PORT_CORNERS    := SS TT FF
+PORT_THREADS    := 3
+HANDOFF_RUN     ?= unnamed
+PORT_SESSION     = openroad -no_init -no_splash -exit -threads $(PORT_THREADS) $(FLOW_DIR)/port_timing.tcl
+port_mode        = $(firstword $(subst _, ,$(1)))
+port_corner      = $(lastword $(subst _, ,$(1)))
+PORT_PAIRS      := $(foreach mode,$(PORT_MODES),$(foreach corner,$(PORT_CORNERS),$(mode)_$(corner)))
+BAD_SDC_NAMES   := noref cfg
+MODEL_CORNERS   := SS FF
+model_name       = $(if $(filter SS,$(1)),slow,fast)
+
+$(PORT_DIR)/project_%.tsv: $(BUILD_DIR)/final.odb $(FLOW_DIR)/port_timing.tcl $(ROOT)/constraints/func.sdc $(ROOT)/constraints/shift.sdc
+	@mkdir -p $(PORT_DIR)
+	test -f $(SIGNOFF_RUN)/timing/$(call port_mode,$*)/$(call port_corner,$*)/sta.tcl || { echo "error: no sign-off timing session for $*, run make signoff"; exit 1; }
+	PORT_TIMING_ODB=$< PORT_TIMING_SESSION=$(SIGNOFF_RUN)/timing/$(call port_mode,$*)/$(call port_corner,$*)/sta.tcl \
+	  PORT_TIMING_SDC=$(ROOT)/constraints/$(call port_mode,$*).sdc PORT_TIMING_OUT=$@.part \
+	  $(PORT_SESSION) > $(PORT_DIR)/project_$*.log 2>&1 || { tail -5 $(PORT_DIR)/project_$*.log; exit 1; }
+	mv $@.part $@
+
+$(PORT_DIR)/handoff_%.sdc: $(PORT_DIR)/project_%.tsv $(FLOW_DIR)/write_handoff_sdc.py
+	python3 $(FLOW_DIR)/write_handoff_sdc.py $(ROOT)/constraints/$(call port_mode,$*).sdc $< $(call port_mode,$*) \
+	  $(call port_corner,$*) $(HANDOFF_RUN) $$(git -C $(ROOT) rev-parse HEAD) $@
+
+# Two bad copies, functional mode at SS: the reference left out, and only the
+# configuration clock's number 5 ps off
+$(PORT_DIR)/bad_noref_func_SS.sdc: $(PORT_DIR)/project_func_SS.tsv $(FLOW_DIR)/write_handoff_sdc.py
+	python3 $(FLOW_DIR)/write_handoff_sdc.py $(ROOT)/constraints/func.sdc $< func SS $(HANDOFF_RUN) bad $@ --drop-reference
+$(PORT_DIR)/bad_cfg_func_SS.sdc: $(PORT_DIR)/project_func_SS.tsv $(FLOW_DIR)/write_handoff_sdc.py
+	python3 $(FLOW_DIR)/write_handoff_sdc.py $(ROOT)/constraints/func.sdc $< func SS $(HANDOFF_RUN) bad $@ --skew clk_cfg=5
+
+$(PORT_DIR)/%.sdc.tsv: $(PORT_DIR)/%.sdc $(BUILD_DIR)/final.odb $(FLOW_DIR)/port_timing.tcl
+	PORT_TIMING_ODB=$(BUILD_DIR)/final.odb \
+	  PORT_TIMING_SESSION=$(SIGNOFF_RUN)/timing/$(lastword $(filter $(PORT_MODES),$(subst _, ,$*)))/$(lastword $(subst _, ,$*))/sta.tcl \
+	  PORT_TIMING_SDC=$< PORT_TIMING_OUT=$@.part $(PORT_SESSION) > $(PORT_DIR)/$*.log 2>&1 || { tail -5 $(PORT_DIR)/$*.log; exit 1; }
+	mv $@.part $@
+
+# the written SDC copies and the timing files stay for the hand-off and for reading
+.PRECIOUS: $(PORT_DIR)/%.sdc $(PORT_DIR)/%.tsv
+
+port_timing: $(foreach pair,$(PORT_PAIRS),$(PORT_DIR)/project_$(pair).tsv $(PORT_DIR)/handoff_$(pair).sdc.tsv) \
+             $(foreach bad,$(BAD_SDC_NAMES),$(PORT_DIR)/bad_$(bad)_func_SS.sdc.tsv)
+
+# The hand-off SDC check: every port's setup and hold slack, per mode and corner,
+# within 1 ps of the project's timing, and both bad copies rejected
+check_handoff_sdc: port_timing
+	python3 $(FLOW_DIR)/check_handoff_sdc.py $(foreach pair,$(PORT_PAIRS),$(PORT_DIR)/project_$(pair).tsv $(PORT_DIR)/handoff_$(pair).sdc.tsv) \
+	  2>&1 | tee $(LOG)/check_handoff_sdc.log
+	! python3 $(FLOW_DIR)/check_handoff_sdc.py $(PORT_DIR)/project_func_SS.tsv $(PORT_DIR)/bad_noref_func_SS.sdc.tsv > $(LOG)/check_handoff_sdc_noref.log 2>&1
+	grep -q "HANDOFF SDC FAIL" $(LOG)/check_handoff_sdc_noref.log
+	! python3 $(FLOW_DIR)/check_handoff_sdc.py $(PORT_DIR)/project_func_SS.tsv $(PORT_DIR)/bad_cfg_func_SS.sdc.tsv > $(LOG)/check_handoff_sdc_cfg.log 2>&1
+	grep -q "HANDOFF SDC FAIL" $(LOG)/check_handoff_sdc_cfg.log
+	grep -E "^  miss: (cfg_|scan_in\[8\]|scan_out\[8\]|rst_cfg_n)" $(LOG)/check_handoff_sdc_cfg.log > /dev/null
+	! grep -E "^  miss: " $(LOG)/check_handoff_sdc_cfg.log | grep -vE "^  miss: (cfg_|scan_in\[8\]|scan_out\[8\]|rst_cfg_n)"
+	@echo "hand-off SDC check: passes, and fails on both bad copies"
+
+# Models: max and min per corner from the tool's model and the port timing, held
+# to sign-off's port timing; the committed bad edits must be caught
+MODEL_EDITS := $(ROOT)/tests/cases/models_optimistic.json
+$(PORT_DIR)/models_%.done: $(BUILD_DIR)/views/$(DESIGN_TOP)_slow.lib $(BUILD_DIR)/views/$(DESIGN_TOP)_fast.lib $(PORT_DIR)/project_func_%.tsv $(FLOW_DIR)/write_models.py $(FLOW_DIR)/liberty_arcs.py
+	python3 $(FLOW_DIR)/write_models.py $(BUILD_DIR)/views/$(DESIGN_TOP)_$(call model_name,$*).lib $(PORT_DIR)/project_func_$*.tsv \
+	  $(ROOT)/constraints/func.sdc $(call model_name,$*) $(HANDOFF_RUN) $$(git -C $(ROOT) rev-parse HEAD) \
+	  $(PORT_DIR)/$(DESIGN_TOP)_$(call model_name,$*).lib $(PORT_DIR)/$(DESIGN_TOP)_$(call model_name,$*)_min.lib
+	python3 $(FLOW_DIR)/write_models.py $(BUILD_DIR)/views/$(DESIGN_TOP)_$(call model_name,$*).lib $(PORT_DIR)/project_func_$*.tsv \
+	  $(ROOT)/constraints/func.sdc $(call model_name,$*) $(HANDOFF_RUN) bad \
+	  $(PORT_DIR)/bad_$(call model_name,$*).lib $(PORT_DIR)/bad_$(call model_name,$*)_min.lib --edit $(MODEL_EDITS)
+	touch $@
+
+check_models: $(foreach corner,$(MODEL_CORNERS),$(PORT_DIR)/models_$(corner).done) $(FLOW_DIR)/check_models.py
+	for corner in $(MODEL_CORNERS); do name=$$( [ $$corner = SS ] && echo slow || echo fast ); \
+	  python3 $(FLOW_DIR)/check_models.py --corner $$corner --timing $(PORT_DIR)/project_func_$$corner.tsv \
+	    --signoff $(SIGNOFF_RUN)/timing/func/$$corner/sta.tsv --sdc $(ROOT)/constraints/func.sdc \
+	    --max $(PORT_DIR)/$(DESIGN_TOP)_$$name.lib --min $(PORT_DIR)/$(DESIGN_TOP)_$${name}_min.lib \
+	    --table $(PORT_DIR)/model_arcs_$$corner.tsv --tool $(BUILD_DIR)/views/$(DESIGN_TOP)_$$name.lib || exit 1; \
+	  ! python3 $(FLOW_DIR)/check_models.py --corner $$corner --timing $(PORT_DIR)/project_func_$$corner.tsv \
+	    --signoff $(SIGNOFF_RUN)/timing/func/$$corner/sta.tsv --sdc $(ROOT)/constraints/func.sdc \
+	    --max $(PORT_DIR)/bad_$$name.lib --min $(PORT_DIR)/bad_$${name}_min.lib > $(LOG)/check_models_bad_$$corner.log 2>&1 || exit 1; \
+	  grep -q "MODELS FAIL" $(LOG)/check_models_bad_$$corner.log || exit 1; \
+	  test $$(grep -c "^  miss: " $(LOG)/check_models_bad_$$corner.log) -eq $$(python3 -c 'import json,sys; print(len(json.load(open(sys.argv[1]))))' $(MODEL_EDITS)) || exit 1; \
+	done 2>&1 | tee $(LOG)/check_models.log
+	@echo "model check: passes, and fails on the bad edits at both corners"
 
 # Own targets: clock gating, SLVT share and outline
 TARGETS_DB ?= $(BUILD_DIR)/final.odb
