@@ -229,8 +229,11 @@ $(PORT_DIR)/%.sdc.tsv: $(PORT_DIR)/%.sdc $(BUILD_DIR)/final.odb $(FLOW_DIR)/port
 	  PORT_TIMING_SDC=$< PORT_TIMING_OUT=$@.part $(PORT_SESSION) > $(PORT_DIR)/$*.log 2>&1 || { tail -5 $(PORT_DIR)/$*.log; exit 1; }
 	mv $@.part $@
 
-# the written SDC copies and the timing files stay for the hand-off and for reading
-.PRECIOUS: $(PORT_DIR)/%.sdc $(PORT_DIR)/%.tsv
+# The written SDC copies and the timing files stay for the hand-off and for
+# reading. Make would delete them as intermediates, and .PRECIOUS needs each
+# rule's own target pattern.
+.SECONDARY: $(foreach pair,$(PORT_PAIRS),$(PORT_DIR)/project_$(pair).tsv $(PORT_DIR)/handoff_$(pair).sdc $(PORT_DIR)/handoff_$(pair).sdc.tsv) \
+            $(foreach bad,$(BAD_SDC_NAMES),$(PORT_DIR)/bad_$(bad)_func_SS.sdc $(PORT_DIR)/bad_$(bad)_func_SS.sdc.tsv)
 
 port_timing: $(foreach pair,$(PORT_PAIRS),$(PORT_DIR)/project_$(pair).tsv $(PORT_DIR)/handoff_$(pair).sdc.tsv) \
              $(foreach bad,$(BAD_SDC_NAMES),$(PORT_DIR)/bad_$(bad)_func_SS.sdc.tsv)
