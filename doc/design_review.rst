@@ -5,8 +5,8 @@ The plan was reviewed before design work against the requirements and the plan a
 with concrete cases worked through it by hand. A second reading of the plan
 and the requirements added cases 13 to 16. Nothing was run in either review. Cases 17
 to 26 come from a reading of runs full-pass and full-pass-eco, case 27 from run
-closure-1, cases 28 and 29 from run closure-2, case 30 from run closure-3 and case 31 from run
-closure-4. Each row gives the failing case, its
+closure-1, cases 28 and 29 from run closure-2, case 30 from run closure-3, case 31 from run
+closure-4, and cases 32 and 33 from the hand-off and run release-1.0. Each row gives the failing case, its
 severity, the fix taken into the specification, and the test or run that covers it.
 Bench runs are named as in the verification document.
 
@@ -275,3 +275,24 @@ Bench runs are named as in the verification document.
        sign-off hold +3.39 ps, setup +6.21 ps (``runs/closure-4.rst``). Run closure-5,
        from a clean checkout: hold +4.29 ps at SS and +3.72 ps at FF, ``SIGNOFF PASS``.
      - Run closure-5 (sign-off slack)
+   * - 32
+     - The hand-off timing was not what a chip team could use. The SDC files sourced the
+       sign-off command's ``sdc.tcl`` for their clock reference, and
+       ``write_timing_model``'s models left out the derates and gave each output only its
+       longest path. Against sign-off they were optimistic by up to 42 ps on input
+       setup and 234 ps on the shortest clock-to-output at SS in run release-1.0.
+     - serious
+     - Stand-alone SDC files per mode and corner with the reference as numbers, and a max
+       and a min model per corner from sign-off's port timing, derates in and drivers out
+       (doc/integration.rst, Port timing).
+     - ``make handoff``: the hand-off SDC and model checks, and their bad inputs
+   * - 33
+     - The flow does not repeat from run to run. The last ``optimize_mirroring`` of the
+       clock-tree and hold stages mirrors a slightly different set of cells in each run,
+       from the same input, and every later stage inherits the difference. Sign-off's
+       setup at SS spread over 1.6 ps and hold at FF over 0.34 ps in four runs.
+     - minor
+     - None in release 1.0: the margins exceed the spread, and the threshold swap closes
+       what each route leaves. Mirroring in a fresh session repeated in eight of eight
+       trials and is left to the next release.
+     - Run release-1.0 (``runs/release-1.0.rst``, Repeatability)

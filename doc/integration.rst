@@ -3,9 +3,9 @@ SHIPROCK-ARE integration notes
 
 SHIPROCK-ARE is delivered as one hardened ASAP7 block with eight SRAM macros, a die of
 316.494 x 159.840 um with its signal pins on the south and west edges and its supply
-pins on M9. The figures on this page come from run closure-5 (a clean checkout of
-commit 7089e79 through ``make signoff``, which ended ``SIGNOFF PASS``) and from the
-sign-off of that run, unless a figure names another run. The open items are listed
+pins on M9. The figures on this page come from run release-1.0 (a clean checkout of
+commit e20ea60 through ``make signoff``, which ended ``SIGNOFF PASS``), from the
+sign-off and the hand-off of that run, unless a figure names another run. The open items are listed
 at the end. The ports, words, registers and ordering rules are in the interface
 document (SHIPROCK-ARE interface).
 
@@ -13,51 +13,57 @@ Hand-off
 --------
 
 ``make handoff RUN=<run>`` collects the hand-off from ``build/flow/final.odb`` into
-``build/handoff``. It writes the Liberty models, SPEF, LEF and netlist with the views
-step (``make -f flow/Makefile views``) and writes the pin list again from the database.
-It never reruns a flow stage. It stops when the database or the GDS is older than its
-sources, when the committed pin list differs from the one written from the database,
-and when the power summary of ``make power`` is missing or older than the final
-netlist. So on a new database we run ``make power`` first and commit the new
-``doc/pins.csv`` (``make -f flow/Makefile pin_table``) when the pins have moved.
+``build/handoff``. It runs after ``make signoff``, whose sign-off run of the same
+database it reads, and never reruns a flow stage. It writes the SPEF, LEF, netlist and
+``write_timing_model``'s model with the views step (``make -f flow/Makefile views``),
+writes the pin list again from the database, and then writes and checks the hand-off
+constraints and timing models (both described under Port timing below). It stops when
+the database or the GDS is older than its sources, when sign-off's copy of the database
+is not the final one, when the committed pin list differs from the one written from the
+database, when the power summary of ``make power`` is missing or older than the final
+netlist, and when either check fails. So on a new database we run ``make power`` first
+and commit the new ``doc/pins.csv`` (``make -f flow/Makefile pin_table``) when the pins
+have moved. The timing sessions run four at a time on three threads each and
+take about 16 minutes on an otherwise idle machine.
 
-================================= =========================================================
-File                              Contents
-================================= =========================================================
-``shiprock_are.gds``              Layout with the standard cells merged in. The eight
-                                  memories are empty cells named after their LEF macros,
-                                  to be replaced by the memory views at the chip level.
-``shiprock_are.lef``              Abstract: outline, pins, and obstructions on M1 to M9
-``shiprock_are_slow.lib``         Timing model at SS (0.63 V, 100 C), functional mode
-``shiprock_are_fast.lib``         Timing model at FF, functional mode
-``shiprock_are.v``                Netlist
-``shiprock_are_slow.spef``        Extracted parasitics for SS
-``shiprock_are_fast.spef``        Extracted parasitics for FF. One set of extraction rules
-                                  serves both corners, so the two files differ only in
-                                  their date line.
-``shiprock_are_func.sdc``         Constraints of the functional mode, as sign-off reads
-                                  them
-``shiprock_are_shift.sdc``        Constraints of the scan shift mode
-``shiprock_are_pins.csv``         Pin list
-``shiprock_are_scan_chains.txt``  Scan chains in shift order
-``shiprock_are_power.json``       Standard-cell power of the full, partial and idle runs
-``manifest.tsv``                  Run name, commit, number of uncommitted changes, and the
-                                  size and SHA-256 of every file
-================================= =========================================================
+==================================== ======================================================
+File                                 Contents
+==================================== ======================================================
+``shiprock_are.gds``                 Layout with the standard cells merged in. The eight
+                                     memories are empty cells named after their LEF macros,
+                                     to be replaced by the memory views at the chip level.
+``shiprock_are.lef``                 Abstract: outline, pins, and obstructions on M1 to M9
+``shiprock_are_slow.lib``            Max timing model at SS (0.63 V, 100 C), functional
+                                     mode: setup and hold arcs with sign-off's derates, the
+                                     longest clock-to-output
+``shiprock_are_slow_min.lib``        Min model at SS for ``read_liberty -min``: the same
+                                     constraints, the shortest clock-to-output
+``shiprock_are_fast.lib``,           The same two models at FF
+``shiprock_are_fast_min.lib``
+``shiprock_are.v``                   Netlist
+``shiprock_are_slow.spef``           Extracted parasitics for SS
+``shiprock_are_fast.spef``           Extracted parasitics for FF. One set of extraction
+                                     rules serves both corners, so the two files differ
+                                     only in their date line.
+``shiprock_are_func_slow.sdc``,      Stand-alone constraints of the functional mode at SS,
+``shiprock_are_func_typical.sdc``,   TT and FF: the project's SDC with the clock reference
+``shiprock_are_func_fast.sdc``       of each port budget written in as numbers of that
+                                     corner
+``shiprock_are_shift_slow.sdc``,     The same for the scan shift mode
+``shiprock_are_shift_typical.sdc``,
+``shiprock_are_shift_fast.sdc``
+``shiprock_are_pins.csv``            Pin list
+``shiprock_are_scan_chains.txt``     Scan chains in shift order
+``shiprock_are_power.json``          Standard-cell power of the full, partial and idle runs
+``manifest.tsv``                     Run name, commit, number of uncommitted changes, and
+                                     the size and SHA-256 of every file
+==================================== ======================================================
 
-Each model is written in an OpenROAD session of its own, because with both corners
-loaded the fast model took the slow clock-to-output. The sessions read the functional
-constraints without ``set_driving_cell``. ``write_timing_model`` keeps the input
-drivers, and with the BUFx2 that ``constraints/func.sdc`` puts on every input it counted
-that buffer's delay into the clock root into every arc (the port timing section shows
-the effect). We first tried to cancel the driver in the session with
-``set_drive 0 [all_inputs]``, which left the model unchanged to the last digit, so the
-views rule now writes a copy of the functional SDC without that command.
-
-The two SDC files source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``,
-which names the register nearest the mean clock arrival as the reference of every port
-budget. A flat timing run of the chip with the block's netlist and SPEF needs that file,
-or the same reference taken from the clock section below.
+``write_timing_model``'s own model is written in an OpenROAD session of its own for each
+corner, because with both corners loaded the fast model took the slow clock-to-output.
+That session reads the functional constraints without ``set_driving_cell``, since the
+writer counts the clock port's driver into every arc. The hand-off models are that model
+with its arcs replaced (Port timing below); the tool's model itself is not handed off.
 
 Outline and pins
 ----------------
@@ -107,7 +113,7 @@ running the height of the core. The chip grid meets them from above. M8 carries
 horizontal straps of the same width and pitch, and sparse M7 straps join them to the M6
 and M5 straps below. Signals use M2 to M7 and never M8 or M9.
 
-Sign-off of run closure-5 measured a static drop of 1.37% (9.6 mV) on ``VDD`` and
+Sign-off of run release-1.0 measured a static drop of 1.37% (9.6 mV) on ``VDD`` and
 1.06% (7.5 mV) on ``VSS``, fed ideally at all 15 straps of each net. It assumes the
 65.5 mW of the sign-off workload at TT, about 94 mA at 0.70 V, with 43.9 mW of it in
 the memories, from their Liberty views and the specification's 3.0 mW per 256x256 and
@@ -120,7 +126,7 @@ Clocks
 ------
 
 ``clk`` (943 ps) and ``clk_cfg`` (5 ns) are asynchronous to each other. The table gives
-the clock insertion from each clock pin in run closure-5. The mean is over every register
+the clock insertion from each clock pin in run release-1.0. The mean is over every register
 clock pin, the memories and clock gates left out, as the views step prints it. The
 models' ``min_clock_tree_path`` and ``max_clock_tree_path`` give the earliest and latest
 registers. Sign-off measures the same mean with a BUFx2 driving the clock port, which
@@ -159,49 +165,129 @@ Ports                                        Clock    Budget outside the block
                                                       stage, no hold check (functional)
 ============================================ ======== =================================
 
-The table below compares a few arcs of the models with sign-off's timing of the same
-ports at the sign-off loads (4 fF on ``score_data``). "Before" is the model that the
-views step wrote with the driver, "now" the model without it. Sign-off gives a slack,
-which we turn into the same arc at the pin with the mean insertion ``L`` from the clock
-table, the uncertainties (30 ps setup, 8 ps hold) and the 5% derate on the reference
-register: setup is ``943 - 30 - (1.05 L + budget) - slack``, hold
-``0.95 L - 8 - slack``, clock-to-output ``943 + 1.05 L - budget - 30 - slack`` and the
-shortest clock-to-output ``slack + 0.95 L + 8``. Values are in ps, the worst of rise and
-fall, from the views of run full-pass-eco and its sign-off.
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
 
-=============================== ====== ====== ===== ======== ======== =========
-Arc                             Corner Before Now   Sign-off Sign-off Now minus
-                                                    slack    at pin   sign-off
-=============================== ====== ====== ===== ======== ======== =========
-``frame_data[5]`` setup         SS     -148   -103  254      -46      -57
-``frame_data[5]`` hold          SS     239    191   62       227      -36
-``score_data[0]`` clock to out  SS     701    645   114      655      -11
-``score_data[0]`` shortest      SS     698    642   153      458      184
-``frame_data[5]`` setup         FF     -114   -100  402      -71      -29
-``frame_data[5]`` hold          FF     166    152   6        172      -20
-``score_data[0]`` clock to out  FF     397    378   260      387      -9
-``score_data[0]`` shortest      FF     392    374   82       276      97
-=============================== ====== ====== ===== ======== ======== =========
+The project's SDC counts every budget above from the clock arrival at the register
+nearest the mean arrival of its clock (``at_mean_arrival`` of the sign-off command's
+``sdc.tcl``, which needs a timing session of the block). The hand-off SDC files stand
+alone: ``flow/write_handoff_sdc.py`` takes that arrival from the final database at each
+corner and shifts each input and output delay by it, the latest arrival for ``-max`` and
+the earliest for ``-min``, which is how OpenSTA applies a ``-reference_pin``. Everything
+else is the project's SDC as it stands, the BUFx2 driver on every input included, with
+the clocks propagated. The numbers of run release-1.0, in ps:
 
-Without the driver every arc moved by the driver's delay into the clock root, 45 to
-57 ps at SS and 14 to 19 ps at FF. The model now matches the netlist's own timing at
-the pins without derates. We timed the same ports in OpenSTA on the final database with
-the views' SPEF, from an ideal clock at the pin, and the input checks agree to 0.1 ps
-and clock-to-output within 11 ps.
+============ ====== ====================================================== ======= ========
+Clock        Corner Register                                               Latest  Earliest
+============ ====== ====================================================== ======= ========
+``clk``      SS     ``u_scorer.g_score[3].score_value[8]$_DFF_P_/CLK``     494.5   424.2
+``clk_cfg``  SS     ``u_rst_cfg.stage1$_DFF_P_/CLK``                       114.5   98.7
+``clk``      TT     ``u_drain.held_row_base[3]$_SDFF_PP0_/CLK``            359.5   310.6
+``clk_cfg``  TT     ``acc_addr[4]$_DFFE_PP_/CLK``                          83.2    71.5
+``clk``      FF     ``u_drain.g_column[2].column[0][9]$_SDFF_PP0_/CLK``    285.8   246.2
+``clk_cfg``  FF     ``acc_addr[4]$_DFFE_PP_/CLK``                          65.4    56.5
+============ ====== ====================================================== ======= ========
 
-Three things set the model apart from sign-off, and the chip team must allow for them:
+The shift mode uses the same numbers. Each corner finds its own register nearest the mean,
+so the register differs between corners.
 
-1. ``write_timing_model`` sets the derates aside, so the model has no OCV. Sign-off's
-   5% derate on clock and data paths costs 14 to 32 ps at the pins in these arcs.
-2. Sign-off drives each data input through a BUFx2, which adds about 11 ps to
-   ``frame_data[5]`` at SS. The model leaves that to the chip's real driver.
-3. The model holds one clock-to-output table per output, from the longest path. For
-   hold into a neighbour the chip would therefore see ``score_data[0]`` 184 ps (SS) and
-   97 ps (FF) later than the shortest path really is.
+``make handoff`` times every port of the final database (``flow/port_timing.tcl``, with
+the libraries and parasitics of sign-off's own run of that mode and corner) once with the
+project's SDC and once with the hand-off SDC, in both modes at SS, TT and FF.
+``flow/check_handoff_sdc.py`` holds the setup and hold slack of every port and edge to
+within 1 ps, not only the worst port: the ``cfg_*`` and ``scan_in[8]`` ports, whose
+2.25 ns budgets never set the worst slack, are held like the rest. In run release-1.0 all 1,668 port paths of the
+functional mode and 1,672 of the shift mode agreed at every corner, to within 0.002 ps.
+The check must also fail on two bad copies of the functional SDC at SS, which
+``make handoff`` writes and times too. With the reference left out every one of the 1,668
+paths missed, by up to 494.5 ps, and with only ``clk_cfg``'s number 5 ps off, 286 paths
+missed by 5.0 ps, all of them on ``cfg_*``, ``scan_in[8]``, ``scan_out[8]`` and
+``rst_cfg_n``.
 
-In these arcs the model is optimistic by up to 57 ps on inputs and up to 184 ps for hold
-on outputs. Until the chip flow times the block flat with its netlist and SPEF, the ports
-should be budgeted from the sign-off column, with the chip's own derates on its side.
+Timing models
+~~~~~~~~~~~~~
+
+``write_timing_model`` sets the derates aside, and it holds one clock-to-output table per
+output, from the longest path. Read against sign-off, its model of run release-1.0 was
+optimistic by up to 42 ps on input setup, 25 ps on input hold,
+31 ps on the longest clock-to-output and 234 ps on the shortest (the
+table below), so a chip timed with it would miss setup at the inputs and hold at the
+neighbours of the outputs. The hand-off therefore carries two models per corner, written
+by ``flow/write_models.py`` from the tool's model and the port timing of the final
+database with the project's SDC (functional mode):
+
+- the max model (``shiprock_are_slow.lib``, ``shiprock_are_fast.lib``): setup and hold
+  arcs with sign-off's derates, and each clock-to-output table moved onto the longest
+  path at the port's sign-off load;
+- the min model (``shiprock_are_slow_min.lib``, ``shiprock_are_fast_min.lib``, for
+  ``read_liberty -min``): the same constraints, and the tables moved onto the shortest
+  path.
+
+Every arc is at the block's pins. Sign-off drives each data input and the clock through a
+BUFx2 (6 to 9 ps on ``frame_data[5]`` at SS, and 58 to 65 ps on ``clk``), so the port
+timing takes that driver's delay out of its figure rather than putting the driver into
+the model, which the chip would count twice: an input arc runs from the pin, and a clock
+insertion from the clock pin. A table is read at the SDC load plus the model pin's own
+capacitance, which a chip's timing adds to the net, and keeps the tool's slope over the
+load, since the longest and the shortest path of an output end in the same output buffer.
+
+``flow/check_models.py``, part of ``make handoff``, first holds the port timing to
+sign-off's own report: every output's worst setup and hold slack, and every input's worst
+path whose endpoint sign-off lists from that input, must equal sign-off's slack to
+0.1 ps. It then holds every arc of both models, per port and edge, to the arc at the pins,
+and fails on any that is optimistic by more than 2 ps: a setup or hold constraint or a
+longest delay that is smaller, or a shortest delay that is larger. It must also fail on
+three committed bad edits (``tests/cases/models_optimistic.json``: one setup, one hold
+and one shortest clock-to-output arc, each 3 ps optimistic), and exactly there. In run release-1.0, 783 port slacks equalled sign-off's
+at each corner (to 0.001 ps), and 51 ports had no row to compare, because sign-off lists
+their worst endpoint from another start. All 2,948 arcs of each corner passed, and the
+bad edits failed with exactly three misses at each corner.
+
+The table gives the largest optimism per port group and arc, in ps, of the hand-off
+models and of ``write_timing_model``'s own model, with the tool model's worst port. A
+negative figure would be pessimistic. "Models" is the max model for setup, hold and the
+longest delay and the min model for the shortest delay.
+
+=========================== ========================= ======== ============================ ======== ============================
+Ports                       Arc                       SS                                    FF
+                                                      Models   Tool model                   Models   Tool model
+=========================== ========================= ======== ============================ ======== ============================
+``frame_*``, ``weight_*``   Input setup               0.0      +42.2 (``frame_data[124]``)  0.0      +36.7 (``frame_valid``)
+                            Input hold                0.0      +25.1 (``frame_data[74]``)   0.0      +2.0 (``frame_data[74]``)
+                            Longest clock to output   0.0      +30.8 (``frame_ready``)      0.0      +5.3 (``weight_ready``)
+                            Shortest clock to output  0.0      +190.6 (``weight_ready``)    0.0      +135.0 (``weight_ready``)
+``token_*``, ``score_*``    Input setup               0.0      +41.1 (``score_ready``)      0.0      +34.7 (``score_ready``)
+                            Input hold                0.0      +22.6 (``score_ready``)      0.0      +0.5 (``score_ready``)
+                            Longest clock to output   0.0      +22.3 (``score_data[29]``)   0.0      0.0  (``score_data[29]``)
+                            Shortest clock to output  0.0      +233.9 (``score_data[46]``)  0.0      +146.5 (``score_data[30]``)
+``cfg_*``                   Input setup               0.0      +21.3 (``cfg_req``)          0.0      +12.4 (``cfg_req``)
+                            Input hold                0.0      +13.7 (``cfg_req``)          0.0      +5.8 (``cfg_req``)
+                            Longest clock to output   0.0      +15.1 (``cfg_ack``)          0.0      +5.9 (``cfg_ack``)
+                            Shortest clock to output  0.0      +149.9 (``cfg_ack``)         0.0      +78.0 (``cfg_ack``)
+``scan_*[7:0]``             Input setup               0.0      +36.3 (``scan_in[6]``)       0.0      +34.0 (``scan_in[6]``)
+                            Input hold                0.0      +23.3 (``scan_in[6]``)       0.0      +1.9 (``scan_in[6]``)
+                            Longest clock to output   0.0      +24.3 (``scan_out[6]``)      0.0      +1.6 (``scan_out[6]``)
+                            Shortest clock to output  0.0      +82.3 (``scan_out[6]``)      0.0      +57.5 (``scan_out[6]``)
+``scan_*[8]``               Input setup               0.0      +8.3 (``scan_in[8]``)        0.0      +5.9 (``scan_in[8]``)
+                            Input hold                0.0      +15.2 (``scan_in[8]``)       0.0      +6.2 (``scan_in[8]``)
+                            Longest clock to output   0.0      +9.3 (``scan_out[8]``)       0.0      +3.3 (``scan_out[8]``)
+                            Shortest clock to output  0.0      +30.4 (``scan_out[8]``)      0.0      +16.8 (``scan_out[8]``)
+=========================== ========================= ======== ============================ ======== ============================
+
+Every entry of the hand-off models lies on sign-off's figure, since the models are written
+from the same timing; the check guards the writing, the table lookup and sign-off's
+agreement. What the models do not cover:
+
+1. The constraints are scalar, for the input slew of sign-off's BUFx2 driver. A slower
+   driver at the chip slows the first gate inside the block.
+2. ``rst_n`` and ``rst_cfg_n`` keep the tool's setup arcs. The SDC bounds them with
+   ``set_max_delay`` and no clocked check (Resets below), so there is no sign-off arc to
+   hold them to.
+3. The ``min_clock_tree_path`` and ``max_clock_tree_path`` groups are the tool's, without
+   derates. OpenSTA does not add them to the arcs: with the closure-5 models in a small
+   wrapper, it read the clock-to-output and hold arcs at the pin as written.
+4. The models are of the functional mode. Shift-mode ports are timed from the shift SDC
+   with the netlist and SPEF.
 
 Resets
 ------
@@ -257,8 +343,8 @@ on from ``QN``, so a bit is inverted at every flop along a chain.
 =========================== ========== ======
 Chain                       Clock      Flops
 =========================== ========== ======
-``scan_in[0]`` to ``[6]``   ``clk``    1,232 each
-``scan_in[7]``              ``clk``    1,226
+``scan_in[0]`` to ``[6]``   ``clk``    1,233 each
+``scan_in[7]``              ``clk``    1,227
 ``scan_in[8]``              clk_cfg    79
 =========================== ========== ======
 
@@ -266,15 +352,15 @@ Chain                       Clock      Flops
 both clocks run at 10 ns (100 MHz), ``scan_en`` also opens every clock gate, and the
 scan ports, ``scan_en`` and ``scan_mode`` have 3.0 ns budgets against their domain's
 clock. In functional use both test controls are held low. Sign-off of run
-closure-5 met setup in shift mode at every corner (worst 216 ps at SS) and hold too
-(worst 3.7 ps at FF). The project's own shift simulation passed all nine chains on the
-routed netlist of run closure-5.
+release-1.0 met setup in shift mode at every corner (worst 215 ps at SS) and hold too
+(worst 3.4 ps at FF). The project's own shift simulation passed all nine chains on the
+routed netlist of run release-1.0.
 
 Power
 -----
 
 Standard-cell power at TT over one decoder step, on the routed netlist with its SPEF
-(``make power``, run closure-5):
+(``make power``, run release-1.0):
 
 ============================== ========= ============ ==================
 Run                            Power     Of full load Limit
@@ -293,22 +379,21 @@ estimate.
 DRC markers
 -----------
 
-Sign-off of run closure-5 ran the kit's deck on 103 of the die's 512 windows and
-judged 0 violations. It left 46,331 markers in 15 rules that stock ASAP7 blocks break
-too. The table gives the classes as counted in run full-pass-eco (45,430 markers in 16
-rules):
+Sign-off of run release-1.0 ran the kit's deck on 103 of the die's 512 windows and
+judged 0 violations. It left 46,342 markers in 15 rules that stock ASAP7 blocks break
+too, and does not judge them. By rule:
 
 =============== ======= =============== =======
 Rule            Markers Rule            Markers
 =============== ======= =============== =======
-V4.M5.AUX.2     12,977  V1.S.4          915
-V7.M8.AUX.2     6,440   V0.S.1          118
-V2.M3.AUX.2     6,142   M1.S.6          77
-V6.M7.AUX.2     5,274   M5.S.5          60
-M1.S.2          4,949   M4.S.3          28
-LIG.S.4-5       4,456   GATE.ACTIVE.S.4 22
-V5.M6.AUX.2     3,012   M4.S.4          16
-M4.S.5          940     LIG.LISD.S.7    4
+V4.M5.AUX.2     13,165  M4.S.5          1,381
+V7.M8.AUX.2     6,167   V1.S.4          882
+V2.M3.AUX.2     6,167   V0.S.1          683
+V6.M7.AUX.2     5,059   M1.S.6          107
+M1.S.2          4,936   M5.S.5          102
+LIG.S.4-5       4,461   GATE.ACTIVE.S.4 25
+V5.M6.AUX.2     3,185   M4.S.3          14
+                        M4.S.4          8
 =============== ======= =============== =======
 
 The memories have no layout in the kit, so the deck saw them as their LEF pins only.
@@ -316,8 +401,10 @@ The memories have no layout in the kit, so the deck saw them as their LEF pins o
 Open items
 ----------
 
-Nothing is open in sign-off or in the project's own checks. Setup at SS is met by 6.20
-ps and hold at FF by 3.72 ps, and the partial-load power ratio lies 0.16 points under its
+Nothing is open in sign-off or in the project's own checks. Setup at SS is met by 7.70
+ps and hold at FF by 3.40 ps, and the partial-load power ratio lies 0.16 points under its
 limit, so small changes at the chip level (a heavier load on an output, a slower input
-slew) can use these margins up. The comparison of the Liberty arcs with sign-off above
-is from run full-pass-eco and has not been repeated on the closure runs.
+slew) can use these margins up. The flow does not repeat exactly from run to run, because
+the cell mirroring after the clock tree and hold repair varies (``runs/release-1.0.rst``,
+Repeatability). Over four clean-checkout runs of the same flow, sign-off's setup at SS
+spread over 1.6 ps and hold at FF over 0.34 ps.

@@ -101,7 +101,7 @@ macros aside). Commits are those of the RTL and flow that the run used.
      - 66,162 synthesized, 64,925 placed
      - 9,158 um2 (placed)
    * - closure-1
-     - 04691f1
+     - 04691f1 (pre-release build)
      - clean-checkout ``make signoff``: GDS, every sign-off check, own checks
      - +10.0 (extracted)
      - 0.00
@@ -160,8 +160,18 @@ macros aside). Commits are those of the RTL and flow that the run used.
      - 0 router markers, 0 DRC violations
      - 73,928 synthesized, 80,716 placed
      - 11,171 um2 (placed)
+   * - release-1.0
+     - e20ea60 (release 1.0)
+     - clean-checkout ``make signoff``: GDS, every sign-off check, own checks; ``SIGNOFF PASS``; hand-off with checked SDC and models
+     - +7.70 (extracted)
+     - 0.00
+     - +3.40 at FF (extracted)
+     - 0
+     - 0 router markers, 0 DRC violations
+     - 73,928 synthesized, 80,716 placed
+     - 11,171 um2 (placed)
 
-Slack in the full-pass and closure rows is sign-off's, from extracted parasitics at each corner.
+Slack in the full-pass, closure and release rows is sign-off's, from extracted parasitics at each corner.
 
 Records: ``first-placement.rst``, ``first-cts-attempt.rst``, ``clock-tree.rst``,
 ``clock-plan.rst`` (cloned gates, parent gates and the balanced register tree),
@@ -169,7 +179,9 @@ Records: ``first-placement.rst``, ``first-cts-attempt.rst``, ``clock-tree.rst``,
 second, with parent gates, and the hold trials after it), ``closure-3.rst`` (the third,
 which passed sign-off and missed the plan's skew budget by 0.6 ps), ``closure-4.rst`` (the
 fourth, which closed the skew budget and missed hold by 0.91 ps, and the hold swap on its
-database), ``closure-5.rst`` (the fifth, signed off), ``closure-2-trial.rst`` (hold margins
+database), ``closure-5.rst`` (the fifth, signed off), ``release-1.0.rst`` (release 1.0, its hand-off
+checks and how well the flow repeats), ``power-classes.rst`` (clock power and hold buffers by
+class, on run closure-5's database), ``closure-2-trial.rst`` (hold margins
 before routing), ``eco-buffer.rst`` (the routed buffer
 ECO, not yet clean), ``rows.rst`` (3 against 4
 array rows),
@@ -178,6 +190,6 @@ array rows),
 ``margins.rst`` (slack from stage to stage, and the margins), ``fast-slew.rst`` (slew
 misses at FF), ``placement-density.rst`` (density and the port logic) and
 ``frame-read-path.rst`` (the frame-store read select). ``placement.png`` is drawn from the detail-placed database of run
-first-placement and ``congestion.png`` from the global-routed database of run closure-5,
-both by ``flow/draw_layout.py``. ``layout.png`` is drawn from the GDS of run closure-5 by
+first-placement and ``congestion.png`` from the global-routed database of run release-1.0,
+both by ``flow/draw_layout.py``. ``layout.png`` is drawn from the GDS of run release-1.0 by
 ``flow/draw_gds.py`` (``make -f flow/Makefile pictures`` draws the last two).

@@ -7,13 +7,19 @@ to 256 encoder frames, vocabulary projection of up to 4,096 entries) on a 4 x 8 
 INT8 multiply-accumulate lanes. It is one flat ASAP7 block with eight SRAM macros, built
 for 943 ps at SS (0.63 V, 100 C) with two-level clock gating and operand isolation.
 
-**Status: signed off.** Run closure-5, a clean checkout of commit 7089e79 (RTL frozen at
-1eb1f10) through `make signoff` in one go, ended `SIGNOFF PASS`, and every own check
-passed on the same databases. Setup is met at every corner in both modes (+6.20 ps at
-SS), hold too (+4.29 ps at SS, +3.72 ps at FF), register skew is 67.6 ps against the
-plan's 80 ps, and the idle and partial-load power ratios are 13.7% and 54.8%. The
-figures below come from run closure-5, recorded in `runs/closure-5.rst`, unless a row
-names another run.
+**Status: release 1.0.** Release 1.0 is commit e20ea60 with run release-1.0. A clean
+checkout of that commit (RTL frozen at 1eb1f10) ran `make signoff` in one go to
+`SIGNOFF PASS`, with every own check passing, and `signoff run --release` on the same
+database also ended `SIGNOFF PASS` (29 passed, 5 not applicable). The hand-off of that
+database was built by `make handoff RUN=release-1.0` at commit a24850c, which changes
+only the hand-off target so that it keeps its written SDC files (the first attempt at
+e20ea60 stopped at the copy step after both of its checks had passed). The hand-off has
+stand-alone constraints and timing models, both checked against sign-off. Setup is met
+at every corner in both modes (+7.70 ps at SS), hold too (+4.03 ps at SS, +3.40 ps at
+FF), register skew is 67.9 ps against the plan's 80 ps, and the idle and partial-load
+power ratios are 13.7% and 54.8%. The figures below come from run release-1.0, recorded
+in `runs/release-1.0.rst`, unless a row names another run. Commits after a24850c change
+only documents and run records.
 
 ![Routed layout, M3 to M7](runs/layout.png)
 
@@ -29,16 +35,16 @@ names another run.
 | Cells | planned size (doc/specification.rst, Size) | 73,928 synthesized, 80,716 placed | sign-off size, placement |
 | Starting utilization | 54% | 54.0% at the floorplan, 57.9% routed | flow floorplan, sign-off placement |
 | Outline | about 2:1, die at most 50,700 um2 | 316.494 x 159.840 um, 50,588 um2 (1.98:1) | sign-off goals, `flow/check_targets.py` |
-| Setup, func, SS / TT / FF | 0 | +6.20 / +168 / +226 ps | sign-off slack |
-| Setup, shift at 10 ns, SS / TT / FF | 0 | +216 / +436 / +559 ps | sign-off slack |
-| Hold, func, SS / TT / FF | 0 | +4.29 / +8.47 / +3.72 ps | sign-off slack |
-| Hold, shift, SS / TT / FF | 0 | +4.29 / +8.47 / +3.72 ps | sign-off slack |
-| Port registers near the mean clock arrival | 5% of the period (47 ps) | 31.7 / 24.8 / 25.9 ps at SS / TT / FF | sign-off clocks |
-| Clock-pin slew at TT | 60 ps | 50.3 ps | sign-off clocks |
-| Register skew | 80 ps at SS (plan) | 68.7 ps by sign-off; 67.6 ps at SS and 54.4 ps at FF by the clock report | sign-off clocks, `flow/report_clock_tree.tcl` |
+| Setup, func, SS / TT / FF | 0 | +7.70 / +167 / +225 ps | sign-off slack |
+| Setup, shift at 10 ns, SS / TT / FF | 0 | +215 / +435 / +558 ps | sign-off slack |
+| Hold, func, SS / TT / FF | 0 | +4.03 / +9.16 / +3.40 ps | sign-off slack |
+| Hold, shift, SS / TT / FF | 0 | +4.03 / +9.16 / +3.40 ps | sign-off slack |
+| Port registers near the mean clock arrival | 5% of the period (47 ps) | 31.8 / 24.9 / 25.4 ps at SS / TT / FF | sign-off clocks |
+| Clock-pin slew at TT | 60 ps | 49.3 ps | sign-off clocks |
+| Register skew | 80 ps at SS (plan) | 67.9 ps by sign-off; 67.6 ps at SS and 54.4 ps at FF by the clock report | sign-off clocks, `flow/report_clock_tree.tcl` |
 | Data slew, capacitance, fanout | Liberty and SDC | met | sign-off electrical |
 | Clock gating | at least 90% of flops | 96.7% (9,607 of 9,937) | `flow/check_targets.py` |
-| SLVT share | at most 35% of cells | 9.65% (7,793 of 80,716) | `flow/check_targets.py` |
+| SLVT share | at most 35% of cells | 9.65% (7,790 of 80,716) | `flow/check_targets.py` |
 | Idle power | at most 15% of full load | 13.7% (2.90 of 21.19 mW) | `tests/power`, routed netlist with SPEF, TT |
 | Partial-load power | at most 55% of full load | 54.8% (11.62 of 21.19 mW) | `tests/power`, same |
 | Static IR drop | 3% per rail | 1.37% (9.6 mV) on VDD, 1.06% on VSS | sign-off ir (memory power is an estimate) |
@@ -88,12 +94,19 @@ and then the project's own checks (`make own`): the scan shift through every cha
 and idle runs (`tests/power`), clock gating, SLVT share and outline
 (`flow/check_targets.py`) and the clock tree's insertion delay and skew at SS and FF against the
 plan's budget (`flow/report_clock_tree.tcl`). Each own check also runs once on its
-committed bad input and must fail there. In run closure-5 the whole `make signoff` took 2 h 37 min:
-the flow 95 minutes at 12 threads, sign-off about 40 minutes and the own checks about 22
-minutes, and detailed routing peaked at 30.8 GB of memory. `make handoff RUN=name` then collects GDS, LEF, Liberty and
-SPEF at SS and FF, the netlist, both SDCs, the pin list (`doc/pins.csv`), the scan
-chains and the power figures under `build/handoff`, with a manifest of sizes, checksums,
-commit and run (doc/integration.rst).
+committed bad input and must fail there. In run release-1.0 the whole `make signoff` took
+2 h 27 min: the flow 83 minutes at 12 threads, sign-off 39 minutes and the own checks 25
+minutes, and detailed routing peaked at 30.5 GB of memory.
+
+`make handoff RUN=name`, run after `make signoff`, collects the hand-off under
+`build/handoff`: GDS, LEF, the netlist, SPEF at SS and FF, a max and a min timing model
+at SS and FF, stand-alone SDC files for both modes at SS, TT and FF, the pin list
+(`doc/pins.csv`), the scan chains and the power figures, with a manifest of sizes,
+checksums, commit and run. It times every port of the final database with sign-off's
+libraries and parasitics (`flow/port_timing.tcl`) and holds the hand-off SDC to the
+project's SDC within 1 ps per port (`flow/check_handoff_sdc.py`) and the models to
+sign-off within 2 ps per arc (`flow/check_models.py`). Each check must also fail on its
+bad inputs (doc/integration.rst, Port timing).
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -102,19 +115,31 @@ The design is one flat level, so flat timing across a hierarchy does not apply.
 The run records in `runs/` give the causes. `signoff/pending` is empty.
 
 - The power ratios are met with thin margins: 13.7% idle (limit 15%) and 54.8% partial
-  (limit 55%), 0.16 points below the limit.
-- Setup at SS is met by 6.20 ps and hold at FF by 3.72 ps. The threshold-swap stage
-  works only on paths under 5 ps of setup or 3 ps of hold, so little more margin is
-  left than that.
+  (limit 55%), 0.16 points below the limit, in run release-1.0.
+- Setup at SS is met by 7.70 ps and hold at FF by 3.40 ps in run release-1.0. The
+  threshold-swap stage works only on paths under 5 ps of setup or 3 ps of hold, so little
+  more margin is left than that.
+- The flow does not repeat exactly from run to run. `optimize_mirroring` at the end of the
+  clock-tree and hold stages mirrors a slightly different set of cells in each run, and
+  the routes then differ, though detailed route repeats bit for bit on equal input. Over four clean-checkout runs, sign-off's setup at SS spread
+  over 1.6 ps and hold at FF over 0.34 ps, within release 1.0's margins
+  (`runs/release-1.0.rst`, Repeatability).
 - The routed buffer ECO (`runs/eco-buffer.rst`) has not yet routed clean, so it is not
   part of `make signoff`. The last hold misses are mended by the threshold swap instead
   (design review case 31).
 
-## Release
+## Releases
 
-Release 1.0 is commit 04691f1, judged by run closure-1 (`runs/closure-1.rst`). The
-current hand-off is from run closure-5, commit 7089e79: `make signoff` from a clean
-clone in one go (2 h 37 min), which ended `SIGNOFF PASS` (29 checks passed) with every own
-check passing. `make handoff RUN=closure-5` built the hand-off folder from that
-database with no uncommitted change (doc/integration.rst). `runs/signoff.csv` holds the
-figures of run closure-5, written by `signoff run --record` on its database.
+| Version | Commit | Run | `signoff run` | `signoff run --release` | Own checks |
+|---|---|---|---|---|---|
+| 1.0 | e20ea60 (run); a24850c (hand-off) | release-1.0 (`runs/release-1.0.rst`) | `SIGNOFF PASS`, 29 passed, 5 not applicable | `SIGNOFF PASS`, 29 passed, 5 not applicable | all pass, each failing on its bad input; hand-off SDC and model checks pass |
+| pre-release build | 04691f1 | closure-1 (`runs/closure-1.rst`) | `SIGNOFF FAIL` (slack open; clocks, electrical and record failed) | `SIGNOFF FAIL` | power failed (21.2% idle, 59.7% partial) |
+
+Release 1.0 leaves open the items above: the partial-load margin of 0.16 points, setup at
+SS by 7.70 ps and hold at FF by 3.40 ps, and the routed buffer ECO, which does not route
+clean. Build 04691f1 was the first clean-checkout hand-off and is no release, since run
+closure-1 judged it `SIGNOFF FAIL`. Runs closure-2 to closure-5 are recorded in `runs/`;
+closure-5 (commit 7089e79) was the first to pass sign-off, and release-1.0 repeats its
+flow with the hand-off checks added. `runs/signoff.csv` holds the figures of run
+closure-5, written by `signoff run --record` on its database; release-1.0's sign-off
+passed its record check against them.
