@@ -250,6 +250,7 @@ module are_seq_pipe
   logic [ROWS*2-1:0]     bank_s2;
   logic [ROWS*5-1:0]     byte_s2;
   logic                  gclk_s3;
+  logic                  gclk_select;
 
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
@@ -278,8 +279,6 @@ module are_seq_pipe
       s3_base <= '0;
       s3_row_on <= '0;
       s3_weight <= '0;
-      s3_bank <= '0;
-      s3_byte <= '0;
       s3_cold_sel <= 1'b0;
     end else begin
       s3_first <= s2_first;
@@ -288,9 +287,28 @@ module are_seq_pipe
       s3_base <= s2_base;
       s3_row_on <= s2_row_on;
       s3_weight <= s2_weight;
+      s3_cold_sel <= s2_cold_sel;
+    end
+  end
+
+  // frame bank and byte selects
+  // The selects load only in SCORE and CONTEXT, the phases that capture frame
+  // bytes. In the weight phases they hold, so the byte multiplexers of the frame
+  // store stay still while the K count runs.
+  are_clock_gate u_cg_select (
+    .clk(clk),
+    .enable((s2_valid & framed) | rst),
+    .test_enable(scan_en),
+    .gclk(gclk_select)
+  );
+
+  always_ff @(posedge gclk_select) begin
+    if (rst) begin
+      s3_bank <= '0;
+      s3_byte <= '0;
+    end else begin
       s3_bank <= bank_s2;
       s3_byte <= byte_s2;
-      s3_cold_sel <= s2_cold_sel;
     end
   end
 
