@@ -110,17 +110,23 @@ ROUTED_ENV   = $(POST_CTS_ENV) CLOCK_TREE_BUILT=1
 $(BUILD_DIR)/10_clock_gates.odb: $(BUILD_DIR)/9_detail_place.odb $(FLOW_DIR)/clock_gates.py | $(LOG)
 	$(ODB_PY) $(FLOW_DIR)/clock_gates.py $< $@ 2>&1 | tee $(LOG)/10_clock_gates.log
 
-# Clock tree and repair
-$(BUILD_DIR)/10_cts.odb: $(BUILD_DIR)/10_clock_gates.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/load.tcl $(FUNC_SDC) | $(LOG)
+# Clock tree and repair, then mirroring
+$(BUILD_DIR)/10_cts_legal.odb: $(BUILD_DIR)/10_clock_gates.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/load.tcl $(FUNC_SDC) | $(LOG)
 	$(STAGE_ENV) $(POST_CTS_ENV) $(OPENROAD) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(LOG)/10_cts.log
+
+$(BUILD_DIR)/10_cts.odb: $(BUILD_DIR)/10_cts_legal.odb $(FLOW_DIR)/mirror.tcl | $(LOG)
+	$(STAGE_ENV) $(OPENROAD) $(FLOW_DIR)/mirror.tcl 2>&1 | tee $(LOG)/10_mirror.log
 
 # Scan chains in clock leaf order
 $(BUILD_DIR)/11_scan_order.odb: $(BUILD_DIR)/10_cts.odb $(FLOW_DIR)/scan_order.py | $(LOG)
 	$(ODB_PY) $(FLOW_DIR)/scan_order.py $< $(BUILD_DIR)/scan_chains.txt $@ $(BUILD_DIR)/scan_chains_ordered.txt 2>&1 | tee $(LOG)/11_scan_order.log
 
-# Hold repair
-$(BUILD_DIR)/12_hold.odb: $(BUILD_DIR)/11_scan_order.odb $(FLOW_DIR)/hold.tcl $(FLOW_DIR)/hold_margins.tcl $(FLOW_DIR)/load.tcl $(FUNC_SDC) | $(LOG)
+# Hold repair, then mirroring
+$(BUILD_DIR)/12_hold_legal.odb: $(BUILD_DIR)/11_scan_order.odb $(FLOW_DIR)/hold.tcl $(FLOW_DIR)/hold_margins.tcl $(FLOW_DIR)/load.tcl $(FUNC_SDC) | $(LOG)
 	$(STAGE_ENV) $(ROUTED_ENV) $(OPENROAD) $(FLOW_DIR)/hold.tcl 2>&1 | tee $(LOG)/12_hold.log
+
+$(BUILD_DIR)/12_hold.odb: $(BUILD_DIR)/12_hold_legal.odb $(FLOW_DIR)/mirror.tcl | $(LOG)
+	$(STAGE_ENV) $(OPENROAD) $(FLOW_DIR)/mirror.tcl 2>&1 | tee $(LOG)/12_mirror.log
 
 # Global route, repair and antennas
 $(BUILD_DIR)/13_global_route.odb: $(BUILD_DIR)/12_hold.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/hold_margins.tcl $(FLOW_DIR)/load.tcl $(FUNC_SDC) | $(LOG)

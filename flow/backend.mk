@@ -23,6 +23,8 @@ export CTS_CLUSTER_DIAMETER = 40
 export CTS_FLAGS           = -balance_levels -no_insertion_delay -dont_use_dummy_load
 export CTS_MATCH_BUFFER    = BUFx4_ASAP7_75t_L
 export CTS_DELAY_BUFFER    = BUFx2_ASAP7_75t_L
+# Delay cells with their delay at SS (20 ps input slew, 1.5 fF), longest first
+export CTS_DELAY_CELLS     = HB4xp67_ASAP7_75t_L 83 HB3xp67_ASAP7_75t_L 64 HB2xp67_ASAP7_75t_L 47 HB1xp67_ASAP7_75t_L 31
 export CTS_PAD_ROUNDS      = 6
 export CTS_CLONE_TOLERANCE = 10
 export CTS_PAD_TOLERANCE   = 6
@@ -42,8 +44,12 @@ export HOLD_MARGIN         = 10
 # RSZ-0060) with hold at -2.3 ps, and its trial with a 45 ps port margin at
 # -15.0 ps, which left the rest to the global-route stage.
 export HOLD_BUFFER_PERCENT = 10
-export PORT_HOLD_MARGIN    = 45
-export WEIGHT_HOLD_MARGIN  = 20
+export HOLD_DELAY_CELLS    = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# From the hold stage's estimate to sign-off at FF, run release-1.0 lost at
+# most 38 ps of hold on the frame ports and 16 ps on the weight ports. With
+# HOLD_MARGIN that leaves about 6 ps on each.
+export PORT_HOLD_MARGIN    = 35
+export WEIGHT_HOLD_MARGIN  = 13
 export MEMORY_HOLD_MARGIN  = 10
 
 # Global route
@@ -57,15 +63,14 @@ export GRT_ADJUST_UPPER = 0.2
 export DRT_END_ITER = 64
 
 # Threshold swap ECO on the routed database
-# Paths under the margin (ps) move one flavour faster, round by round. Run
-# closure-2 ended the swap at +0.36 ps at SS, and its trial with the larger
-# port hold margin still had six cells to swap after the fourth round.
+# Paths under the margin (ps) move one flavour faster, round by round. The
+# margins hold setup to +15 ps at SS and hold to +5 ps with a few ps for the
+# spread between runs. On run release-1.0's routed database, 18 and 6 ps gave
+# +18.9 and +6.0 ps for 408 cells one flavour faster and 14 slower.
 export ECO_SWAP_ROUNDS = 8
-export ECO_SWAP_MARGIN = 5
-# Paths under the hold margin (ps) move one cell one flavour slower. Run
-# closure-4 missed hold by 0.91 ps at FF on one scan input wired straight from
-# the flop before it, after the global-route stage had left it at +0.44 ps.
-export ECO_HOLD_SWAP_MARGIN = 3
+export ECO_SWAP_MARGIN = 18
+# Paths under the hold margin (ps) move one cell one flavour slower.
+export ECO_HOLD_SWAP_MARGIN = 7
 export ECO_HOLD_SETUP_SLACK = 40
 
 # Fill and GDS

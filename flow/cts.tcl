@@ -55,6 +55,11 @@ dict for {net pins} $ungated {
 }
 utl::info FLOW 44 "$index buffers ahead of ungated flops"
 
+# Buffers and delay cells
+proc is_buffer {master} {
+  return [expr {[string match BUF* $master] || [string match HB* $master]}]
+}
+
 # Whether a clock pin leads, through buffers only, to a memory
 proc ends_on_macro {pin} {
   global macro_masters
@@ -63,7 +68,7 @@ proc ends_on_macro {pin} {
   if {$master in $macro_masters} {
     return 1
   }
-  if {![string match BUF* $master]} {
+  if {![is_buffer $master]} {
     return 0
   }
   set output [get_pins -of_objects $cell -filter "direction==output"]
@@ -76,7 +81,7 @@ proc ends_on_macro {pin} {
 proc latest_below {pin} {
   set cell [get_cells -of_objects $pin]
   set master [get_property $cell ref_name]
-  if {![string match ICG* $master] && ![string match BUF* $master]} {
+  if {![string match ICG* $master] && ![is_buffer $master]} {
     return [get_property $pin arrival_max_rise]
   }
   set latest 0.0
@@ -121,6 +126,36 @@ proc pad {cell pins} {
 }
 set pads 0
 
+# Delay cells
+# A pad that drives one clock input takes the longest delay cell that fits the
+# gap, since a delay cell gives two to three times a buffer's delay for a third
+# of its internal energy. The first pad below a sink, which drives its loads,
+# and the first at a memory stay buffers.
+# The platform bars the delay cells from synthesis and repair, so they are
+# freed here and barred again once the pads are in.
+set delay_cells [dict create {*}$::env(CTS_DELAY_CELLS)]
+unset_dont_use [get_lib_cells [dict keys $delay_cells]]
+proc delay_cell {gap} {
+  global delay_cells
+  dict for {cell delay} $delay_cells {
+    if {$delay <= $gap} {
+      return $cell
+    }
+  }
+  return $::env(CTS_DELAY_BUFFER)
+}
+
+# The input at the top of the chain of pads above a clock pin
+proc chain_top {pin} {
+  while {1} {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+    if {![string match clkpad_* [get_full_name $driver]] || [llength [clock_loads $driver]] != 1} {
+      return $pin
+    }
+    set pin [get_pins -of_objects $driver -filter "direction==input"]
+  }
+}
+
 # Clones below each parent
 # A parent's clones reach their flops at different times, by their loads. Each
 # clone that is early, by more than CTS_CLONE_TOLERANCE, against the latest
@@ -151,8 +186,9 @@ for {set round 0} {$round < $::env(CTS_PAD_ROUNDS)} {incr round} {
   foreach parent $parents {
     set target [dict get $clone_targets [get_full_name $parent]]
     foreach load [clock_loads $parent] {
-      if {[latest_below $load] < $target - $::env(CTS_CLONE_TOLERANCE)} {
-        pad $::env(CTS_DELAY_BUFFER) [list $load]
+      set gap [expr {$target - [latest_below $load]}]
+      if {$gap > $::env(CTS_CLONE_TOLERANCE)} {
+        pad [delay_cell $gap] [list $load]
       }
     }
   }
@@ -166,8 +202,8 @@ utl::info FLOW 46 "$pads delay buffers ahead of early clones"
 # each sink whose registers lie nearer than the target, by more than the
 # tolerance, gets a delay buffer below it that drives all its loads, round by
 # round. Below a gate, that buffer switches only while the unit runs, but
-# clocks the gate itself earlier than its flops; the gates in DIRECT_GATES,
-# whose enables cannot afford that, take the buffer at their clock pin. The
+# clocks the gate itself earlier than its flops. The gates in DIRECT_GATES,
+# whose enables cannot afford that, take the delay at their clock pin. The
 # target stays fixed, so a buffer that overshoots does not raise it. The
 # memories get delay buffers at their clock pins up to CTS_MEMORY_LEAD ps ahead
 # of the target, which their read paths gain.
@@ -210,18 +246,24 @@ for {set round 0} {$round < $::env(CTS_PAD_ROUNDS)} {incr round} {
     }
     foreach entry [sink_depths $clock] {
       lassign $entry pin depth
+      set gap [expr {[dict get $targets $name] - $depth}]
       if {[is_macro $pin]} {
         # A memory takes the delay at its clock pin, and stays the lead ahead
-        if {$depth < [dict get $targets $name] - $::env(CTS_MEMORY_LEAD) - $::env(CTS_PAD_TOLERANCE)} {
-          pad $::env(CTS_PAD_BUFFER) [list $pin]
+        set gap [expr {$gap - $::env(CTS_MEMORY_LEAD)}]
+        if {$gap > $::env(CTS_PAD_TOLERANCE)} {
+          set top [chain_top $pin]
+          pad [expr {$top eq $pin ? $::env(CTS_PAD_BUFFER) : [delay_cell $gap]}] [list $top]
         }
-      } elseif {$depth < [dict get $targets $name] - $::env(CTS_PAD_TOLERANCE)} {
+      } elseif {$gap > $::env(CTS_PAD_TOLERANCE)} {
         set cell [get_cells -of_objects $pin]
+        set loads [clock_loads $cell]
         if {[regsub {_[0-9]+$} [get_full_name $cell] {}] in $::env(DIRECT_GATES) || [get_full_name $cell] in $::env(DIRECT_GATES)} {
           # A gate whose enable needs its late clock takes the delay at its clock pin
-          pad $::env(CTS_PAD_BUFFER) [list $pin]
+          pad [delay_cell $gap] [list $pin]
+        } elseif {[llength $loads] == 1 && [string match clkpad_* [get_full_name [get_cells -of_objects $loads]]]} {
+          pad [delay_cell $gap] $loads
         } else {
-          pad $::env(CTS_PAD_BUFFER) [clock_loads $cell]
+          pad $::env(CTS_PAD_BUFFER) $loads
         }
       }
     }
@@ -248,9 +290,10 @@ for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
     set target [lindex [lsort -real -index 1 $latencies] end 1]
     foreach entry $latencies {
       lassign $entry leaf latency
-      if {$latency < $target - $::env(CTS_BALANCE_TOLERANCE)} {
+      set gap [expr {$target - $latency}]
+      if {$gap > $::env(CTS_BALANCE_TOLERANCE)} {
         set input [get_pins -of_objects $leaf -filter "direction==input"]
-        insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -net [get_nets -of_objects $input] -load_pins $input \
+        insert_buffer -buffer_cell [delay_cell $gap] -net [get_nets -of_objects $input] -load_pins $input \
           -buffer_name clkdelay_$delays -net_name clkdelay_net_$delays
         incr delays
       }
@@ -294,7 +337,7 @@ for {set round 0} {$round < 2} {incr round} {
     dict for {driver arrivals} $groups {
       set cell [get_cells $driver]
       set master [get_property $cell ref_name]
-      if {![string match ICG* $master] && ![string match BUF* $master]} {
+      if {![string match ICG* $master] && ![is_buffer $master]} {
         continue
       }
       if {[lindex [lsort -real $arrivals] 0] < $latest - $::env(CTS_TRIM_WINDOW)} {
@@ -304,6 +347,7 @@ for {set round 0} {$round < 2} {incr round} {
   }
 }
 utl::info FLOW 49 "[expr {$pads - $before}] delay buffers ahead of early register groups"
+set_dont_use [get_lib_cells [dict keys $delay_cells]]
 detailed_placement -max_displacement $::env(CTS_MAX_DISPLACEMENT)
 
 # Port budgets follow the tree
@@ -323,7 +367,6 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
 
 # Legal placement
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 report_clock_skew -setup

@@ -25,7 +25,9 @@ report_tns
 global_route -start_incremental
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_last_gasp
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/11_congestion_repaired.rpt
