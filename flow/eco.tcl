@@ -134,6 +134,117 @@ for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS)} {incr round} {
   }
 }
 
+# Clock swaps
+# A miss that the data cells cannot close, often because every driver on the
+# path is SLVT already, gets its launch or capture clock moved instead: a clock
+# cell above the launching or the capturing register one flavour faster or
+# slower, up to the leaf buffer. Every register below the cell moves with it, so
+# a swap stays only if the endpoint gains and neither worst slack of the block
+# falls below its margin or, if it is below already, any further.
+proc clock_cells_above {pin} {
+  set cells {}
+  while {$pin ne ""} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set name [get_full_name $cell]
+    if {[string match clkbuf_* $name] && ![string match clkbuf_leaf_* $name]} {
+      break
+    }
+    if {[string match ICG* $master]} {
+      set pin [get_pins $name/CLK]
+    } elseif {[string match BUF* $master] || [string match HB* $master]} {
+      set pin [get_pins -of_objects $cell -filter "direction==input"]
+    } else {
+      break
+    }
+    lappend cells $cell
+    if {[string match clkbuf_leaf_* $name]} {
+      break
+    }
+  }
+  return $cells
+}
+
+proc clock_pin {pin} {
+  if {[catch {get_cells -of_objects $pin} cells] || $cells eq ""} {
+    return ""
+  }
+  set cell [get_full_name $cells]
+  foreach name {CLK clk} {
+    set clock [get_pins -quiet $cell/$name]
+    if {$clock ne ""} {
+      return $clock
+    }
+  }
+  return ""
+}
+
+proc try_clock_swap {cell direction endpoint slack_property} {
+  set master [get_property $cell ref_name]
+  set target [$direction $master]
+  if {$target eq "" || [get_lib_cells -quiet */$target] eq ""} {
+    return 0
+  }
+  set setup [expr {min([worst_slack -max], $::env(ECO_SWAP_MARGIN))}]
+  set hold [expr {min([worst_slack -min], $::env(ECO_HOLD_SWAP_MARGIN))}]
+  set before [get_property $endpoint $slack_property]
+  replace_cell $cell [lindex [get_lib_cells */$target] 0]
+  set after [get_property $endpoint $slack_property]
+  if {$after > $before + 0.1 && [worst_slack -max] >= $setup && [worst_slack -min] >= $hold} {
+    utl::info FLOW 65 [format "clock: %s %s to %s, %s %.2f to %.2f ps" \
+      [get_full_name $cell] $master $target [get_full_name $endpoint] $before $after]
+    return 1
+  }
+  replace_cell $cell [lindex [get_lib_cells */$master] 0]
+  return 0
+}
+
+# Hold, then setup, then hold again, each launch side first. Hold goes first,
+# so that the setup swaps keep the hold margin.
+set hold_pass [list min $::env(ECO_HOLD_SWAP_MARGIN) slower faster slack_min]
+set setup_pass [list max $::env(ECO_SWAP_MARGIN) faster slower slack_max]
+foreach {kind margin launch_move capture_move property} [concat $hold_pass $setup_pass $hold_pass] {
+  for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS)} {incr round} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay $kind -slack_max $margin -group_path_count 50 -endpoint_path_count 1] {
+      lappend ends [list [get_property $path startpoint] [get_property $path endpoint]]
+    }
+    set swapped 0
+    foreach pair $ends {
+      lassign $pair start end
+      if {[get_property $end $property] >= $margin} {
+        continue
+      }
+      set moves {}
+      if {![catch {get_cells -of_objects $start} cells] && $cells ne ""} {
+        foreach cell [clock_cells_above $start] {
+          lappend moves [list $cell $launch_move]
+        }
+      }
+      set capture [clock_pin $end]
+      if {$capture ne ""} {
+        foreach cell [clock_cells_above $capture] {
+          lappend moves [list $cell $capture_move]
+        }
+      }
+      foreach move $moves {
+        if {[try_clock_swap {*}$move $end $property]} {
+          incr swapped
+          break
+        }
+      }
+    }
+    utl::info FLOW 66 "clock $kind round $round: $swapped clock cells swapped"
+    if {$swapped == 0} {
+      break
+    }
+  }
+}
+
 # Slew
 # The drivers of the nets that report_check_types lists move one flavour faster.
 sta::redirect_string_begin
