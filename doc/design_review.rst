@@ -6,7 +6,11 @@ with concrete cases worked through it by hand. A second reading of the plan
 and the requirements added cases 13 to 16. Nothing was run in either review. Cases 17
 to 26 come from a reading of runs full-pass and full-pass-eco, case 27 from run
 closure-1, cases 28 and 29 from run closure-2, case 30 from run closure-3, case 31 from run
-closure-4, and cases 32 and 33 from the hand-off and run release-1.0. Each row gives the failing case, its
+closure-4, cases 32 and 33 from the hand-off and run release-1.0, cases 34 to 36 from
+the power and hold studies on release-1.0 (``runs/release-1.1-trials.rst``), and case 37
+from run closure-6. The RTL change
+of case 34 was read against the specification and checked by a side-by-side simulation
+before it was taken. Each row gives the failing case, its
 severity, the fix taken into the specification, and the test or run that covers it.
 Bench runs are named as in the verification document.
 
@@ -295,4 +299,45 @@ Bench runs are named as in the verification document.
      - None in release 1.0: the margins exceed the spread, and the threshold swap closes
        what each route leaves. Mirroring in a fresh session repeated in eight of eight
        trials and is left to the next release.
-     - Run release-1.0 (``runs/release-1.0.rst``, Repeatability)
+     - Run release-1.0 (``runs/release-1.0.rst``, Repeatability); from release 1.1 the
+       mirroring runs in a session of its own (``flow/mirror.tcl``)
+   * - 34
+     - Partial-load power stayed 0.16 points under its limit because the frame store's
+       byte select is the K count: its flops reloaded in every phase and switched the
+       byte multiplexers, 6,623 cells drawing 0.82 mW in the full and the partial run
+       alike, while frame bytes are captured in only 16,384 of 192,512 array cycles.
+     - moderate
+     - The bank and byte selects get a gate of their own, open while a framed item
+       enters stage 3. The phase changes only at a barrier with the pipeline empty, so
+       every captured byte sees the same select as before.
+     - Every bench run on the RTL and both netlists; sign-off equivalence; run
+       closure-6 (``tests/power``)
+   * - 35
+     - The balance pads above the gates were ``BUFx2`` and ``BUFx4`` buffers. With the
+       leaf delays they toggled in every cycle and drew 1.04 mW of release-1.0's 2.90 mW
+       at idle, and most of the pads below the gates draw at full load.
+     - moderate
+     - A pad that drives one clock input is the longest delay cell (``HB1xp67`` to
+       ``HB4xp67``) that fits its gap, at a third of a buffer's internal energy for two
+       to three times its delay.
+     - Run closure-6 (clock power by class, register skew by the clock report and
+       sign-off)
+   * - 36
+     - Hold repair added 4,632 ``BUFx2`` cells. The frame and weight ports carried 1,290
+       of them and every buffered port ended more than 20 ps above its hold limit,
+       because their flow margins (45 and 20 ps) dated from run closure-2.
+     - minor
+     - Port margins of 35 and 13 ps from release-1.0's measured shift, and the RVT delay
+       cells allowed in hold repair.
+     - Run closure-6 (hold cells, sign-off hold at every corner)
+   * - 37
+     - In run closure-6 the swap stage ended at -10.06 ps setup. The worst path, from an
+       ungated group into the weight buffer's head registers, had only SLVT cells left,
+       and its launch clock had come out 29 ps later at its leaf than in release-1.0.
+     - serious
+     - The swap stage also swaps clock cells above the launching or capturing register,
+       kept only where the endpoint gains and neither worst slack falls below its
+       margin: +14.78 ps setup, +7.07 ps hold. Open: register skew rose to 97.1 ps at
+       SS by the clock report against the plan's 80 ps (``signoff/pending``), and the
+       cause, a leaf that routing moves after the tree was balanced, is not yet fixed.
+     - Run closure-6 (sign-off slack, clock report)

@@ -6,7 +6,9 @@ SHIPROCK-ARE is delivered as one hardened ASAP7 block with eight SRAM macros, a 
 pins on M9. The figures on this page come from run release-1.0 (a clean checkout of
 commit e20ea60 through ``make signoff``, which ended ``SIGNOFF PASS``), from the
 sign-off and the hand-off of that run, unless a figure names another run. The open items are listed
-at the end. The ports, words, registers and ordering rules are in the interface
+at the end. The repository has moved on since release 1.0 (see the README): its die is
+0.162 um narrower and ``doc/pins.csv`` follows it, while the release-1.0 hand-off keeps
+the pin list of commit e20ea60. The ports, words, registers and ordering rules are in the interface
 document (SHIPROCK-ARE interface).
 
 Hand-off

@@ -8,10 +8,11 @@ teacher-forced, so every live hypothesis advances one token per decoder step and
 pass over the decoder weights serves all eight. The block is one flat level on ASAP7,
 closed at 943 ps at the SS corner (0.63 V, 100 C), with hold also met at FF.
 
-The RTL that this document describes is frozen at commit 1eb1f10. It was first frozen
-at a6ee6ca and reopened once, for the lane broadcast gates of design review case 17,
-whose reason is a measured power figure. A later change to the logic is made as an ECO
-on the frozen design, so that the frozen RTL and scripts still rebuild its database.
+The RTL that this document describes is frozen at commit 5aea327. It was first frozen
+at a6ee6ca and reopened twice, for the lane broadcast gates of design review case 17 and
+for the frame select gate of case 34, each with a measured power figure as its reason.
+Release 1.0 keeps the RTL of 1eb1f10. A later change to the logic is made as an ECO on
+the frozen design, so that the frozen RTL and scripts still rebuild its database.
 
 Ports, word formats, the register map and the weight-stream order are in the
 interface document (SHIPROCK-ARE interface). This document gives the decoder, its
@@ -437,7 +438,10 @@ has no work. Fine gates stop each register group, each hypothesis column of the 
 and every per-hypothesis register in the drain, cell unit, normalizer and scorer. Gate
 enables come from flops loaded one cycle early, duplicated so that each drives a short
 net. The port skid registers sit behind gates opened by valid and ready, so idle ports
-draw no clock power. At least 90% of the flops sit behind a gate.
+draw no clock power. The frame store's bank and byte selects have a gate of their own,
+open while a framed item enters stage 3, because the byte select follows the K count in
+every phase and would otherwise switch the frame store's byte multiplexers all step. At
+least 90% of the flops sit behind a gate.
 
 Operand isolation holds the multiplier inputs of a dead or idle lane at zero. A
 disabled row or a dead hypothesis loads zero into its broadcast register. The register
@@ -494,21 +498,30 @@ Parent gates                    at most 6 clones within 50 um each, ``ICGx5`` in
 Register tree                   H-tree from the clock port, ``BUFx12`` root,
                                 ``BUFx4``, ``BUFx8`` and ``BUFx12`` in LVT
 Leaves                          at most 20 sinks within 40 um
-Clones of a parent              a ``BUFx2`` delay ahead of each clone more than
-                                10 ps earlier than its parent's latest
-Depth below the tree            every sink padded below itself with ``BUFx4``
-                                delays to within 6 ps of the deepest sink (a
-                                parent with its clones); the two gates without
-                                parents and the memories take theirs at the pin
+Delays                          at a single clock pin, the longest delay cell
+                                (``HB4xp67`` to ``HB1xp67`` in LVT) that fits the
+                                gap, or ``BUFx2`` for a gap under 31 ps
+Clones of a parent              a delay ahead of each clone more than 10 ps
+                                earlier than its parent's latest
+Depth below the tree            every sink padded below itself, a ``BUFx4`` that
+                                drives its loads and delays above it, to within
+                                6 ps of the deepest sink (a parent with its
+                                clones); the two gates without parents take
+                                theirs at the pin, and the memories at the pin
+                                from a ``BUFx4``
 Ungated flops                   one ``BUFx4`` ahead of each leaf's ungated flops,
                                 then padded as above
-Leaf balance                    a ``BUFx2`` delay ahead of each leaf that is more
-                                than 10 ps early, in up to four rounds
+Leaf balance                    a delay ahead of each leaf that is more than
+                                10 ps early, in up to four rounds
 Early register groups           a ``BUFx2`` delay at the clock input of each clone
                                 or buffer whose registers arrive more than 64 ps
                                 before the latest register, in up to two rounds
 Memories                        up to 40 ps ahead of the registers (leaf
                                 balance counts them 40 ps late)
+Swap stage                      a clock cell above a register whose setup or
+                                hold miss no data cell can close, one flavour
+                                faster or slower, kept only where neither worst
+                                slack falls below its margin
 Layers                          M4 to M7, sized for M5 wire
 Insertion delay, core clock     about 560 ps at SS with placement estimates
                                 (459 ps extracted, run closure-5)
@@ -529,13 +542,36 @@ skid gates come from the valid and ready pins through one level of logic, and th
 synchronizer drives the enable of every gate (see Clock gates in reset), through a
 buffer tree that repair builds.
 
+Clock power
+-----------
+
+The clock cells draw about a third of the block's standard-cell power at full load and most
+of it at idle. The cells above the gates toggle in every cycle, whatever the load, so they
+set the idle power and weigh on the partial-load ratio. By class, at TT on the routed
+netlist of run closure-6 (``runs/closure-6.rst``):
+
+======================================== ====== ======== ========= ========
+Class                                    Cells  Full mW  Partial   Idle
+======================================== ====== ======== ========= ========
+Root, H-tree and leaf buffers            56     0.947    0.947     0.947
+Leaf delays                              113    0.160    0.160     0.160
+Pads at memory and direct-gate pins      77     0.248    0.248     0.248
+Match buffers and their pads             126    0.342    0.342     0.342
+Parent gates                             302    0.465    0.287     0.171
+Gates without clones, direct gates       77     0.064    0.064     0.039
+Pads below parents and gates             873    1.332    0.520     0.001
+Clone gates                              1,064  2.036    0.840     0.005
+All clock cells                          2,688  5.595    3.408     1.915
+======================================== ====== ======== ========= ========
+
 Size
 ----
 
 The plan first counted about 52,000 cells. The placed design at four array rows has
 80,716 standard cells (11,171 um2) in run closure-5, with clock tree, parent gates, delay
 padding, repair and hold buffers, and that count is now the planned size (run closure-1,
-before the parent gates, had 77,283). Three rows would save about 6,400 cells but raise
+before the parent gates, had 77,283, and run closure-6, with delay cells for hold, has
+78,747). Three rows would save about 6,400 cells but raise
 partial-load power to 55.1% of full load, so four rows stay (run rows). The split by unit
 comes from ``flow/unit_cells.py`` on the final database of run closure-5, which counts
 each buffer with the unit of most of its loads and finds one cell fewer than sign-off:

@@ -171,6 +171,17 @@ macros aside). Commits are those of the RTL and flow that the run used.
      - 73,928 synthesized, 80,716 placed
      - 11,171 um2 (placed)
 
+   * - closure-6
+     - 9499e63, resumed at 19f5657
+     - clean-checkout ``make signoff`` to GDS, stopped at the pin-list check; resumed from the swap stage: ``SIGNOFF PASS`` with ``--record``; clock report failed (skew 97.1 ps)
+     - +14.78 (extracted)
+     - 0.00
+     - +7.07 at FF (extracted)
+     - 0
+     - 0 router markers, 0 DRC violations
+     - 73,780 synthesized, 78,747 placed
+     - 11,080 um2 (placed)
+
 Slack in the full-pass, closure and release rows is sign-off's, from extracted parasitics at each corner.
 
 Records: ``first-placement.rst``, ``first-cts-attempt.rst``, ``clock-tree.rst``,
@@ -180,7 +191,9 @@ second, with parent gates, and the hold trials after it), ``closure-3.rst`` (the
 which passed sign-off and missed the plan's skew budget by 0.6 ps), ``closure-4.rst`` (the
 fourth, which closed the skew budget and missed hold by 0.91 ps, and the hold swap on its
 database), ``closure-5.rst`` (the fifth, signed off), ``release-1.0.rst`` (release 1.0, its hand-off
-checks and how well the flow repeats), ``power-classes.rst`` (clock power and hold buffers by
+checks and how well the flow repeats), ``release-1.1-trials.rst`` (the power, hold and
+swap studies on release-1.0's databases behind release 1.1), ``closure-6.rst`` (the first
+run of those changes, and the clock swaps in the swap stage), ``power-classes.rst`` (clock power and hold buffers by
 class, on run closure-5's database), ``closure-2-trial.rst`` (hold margins
 before routing), ``eco-buffer.rst`` (the routed buffer
 ECO, not yet clean), ``rows.rst`` (3 against 4

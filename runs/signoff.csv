@@ -5,18 +5,18 @@ shiprock_are,bench_short_step_cycles,67192
 shiprock_are,bench_step_cycles,197240
 shiprock_are,bench_window_end_ns,188795
 shiprock_are,bench_window_start_ns,2796.47
-shiprock_are,cell_area_um2,11171.4
-shiprock_are,core_area_um2,48549.3
-shiprock_are,die_area_um2,50588.4
-shiprock_are,excepted_endpoints,904
+shiprock_are,cell_area_um2,11080.1
+shiprock_are,core_area_um2,48524.1
+shiprock_are,die_area_um2,50562.5
+shiprock_are,excepted_endpoints,900
 shiprock_are,exceptions,14
-shiprock_are,hold_slack_ns,0.00372
+shiprock_are,hold_slack_ns,0.007067
 shiprock_are,max_delays_ns,0.943
 shiprock_are,period_ns,0.943
-shiprock_are,power_mw,65.5079
-shiprock_are,setup_slack_ns,0.006205
+shiprock_are,power_mw,63.6828
+shiprock_are,setup_slack_ns,0.014779
 shiprock_are,short_step_cycles_at_4_rows,67192
 shiprock_are,step_cycles_at_4_rows,197240
-shiprock_are,synth_cells,73928
-shiprock_are,timed_endpoints,46162
-shiprock_are,wire_length_um,573456
+shiprock_are,synth_cells,73780
+shiprock_are,timed_endpoints,46058
+shiprock_are,wire_length_um,569041

@@ -18,38 +18,49 @@ stand-alone constraints and timing models, both checked against sign-off. Setup 
 at every corner in both modes (+7.70 ps at SS), hold too (+4.03 ps at SS, +3.40 ps at
 FF), register skew is 67.9 ps against the plan's 80 ps, and the idle and partial-load
 power ratios are 13.7% and 54.8%. The figures below come from run release-1.0, recorded
-in `runs/release-1.0.rst`, unless a row names another run. Commits after a24850c change
-only documents and run records.
+in `runs/release-1.0.rst`, unless a row names another run.
+
+**Main is ahead of release 1.0 and not signed off at its own targets.** It carries the
+changes meant for release 1.1: a clock gate for the frame store's bank and byte selects,
+delay cells in the clock pads and in hold repair, port hold margins from measured
+correlation, a threshold swap to 18 ps setup and 7 ps hold that also swaps clock cells,
+and mirroring in a session of its own (`runs/release-1.1-trials.rst`). Their run,
+closure-6 (commit 19f5657, `runs/closure-6.rst`), ended `SIGNOFF PASS` and recorded
+`runs/signoff.csv`, with idle and partial-load power at 12.7% and 52.4% of full load,
+setup +14.78 ps at SS and hold +7.07 ps at FF. Its register skew, 97.1 ps at SS by the
+clock report, misses the plan's 80 ps, so `make signoff` fails that own check
+(`signoff/pending`), and release 1.1 waits for it. The column "Main" gives closure-6's
+figures.
 
 ![Routed layout, M3 to M7](runs/layout.png)
 
 ## Targets and results
 
-| Target | Limit | Result | Source |
-|---|---|---|---|
-| Step cycles, 8 hypotheses, 256 frames, 4,096 entries | 200,000 | 197,240 | bench run workload |
-| Step cycles, 64 frames, 512 entries | 73,500 | 67,192 | bench run short |
-| Scores bit-exact against the model | all runs | every bench run, RTL and both netlists | sign-off bench, gatesim |
-| Line and branch coverage | 90% | 99.7%, 98.0% | sign-off coverage |
-| Mutants caught | 85% and 70% | 93.3% and 100%, 2 survivors shown equivalent in doc/verification.rst | sign-off mutants |
-| Cells | planned size (doc/specification.rst, Size) | 73,928 synthesized, 80,716 placed | sign-off size, placement |
-| Starting utilization | 54% | 54.0% at the floorplan, 57.9% routed | flow floorplan, sign-off placement |
-| Outline | about 2:1, die at most 50,700 um2 | 316.494 x 159.840 um, 50,588 um2 (1.98:1) | sign-off goals, `flow/check_targets.py` |
-| Setup, func, SS / TT / FF | 0 | +7.70 / +167 / +225 ps | sign-off slack |
-| Setup, shift at 10 ns, SS / TT / FF | 0 | +215 / +435 / +558 ps | sign-off slack |
-| Hold, func, SS / TT / FF | 0 | +4.03 / +9.16 / +3.40 ps | sign-off slack |
-| Hold, shift, SS / TT / FF | 0 | +4.03 / +9.16 / +3.40 ps | sign-off slack |
-| Port registers near the mean clock arrival | 5% of the period (47 ps) | 31.8 / 24.9 / 25.4 ps at SS / TT / FF | sign-off clocks |
-| Clock-pin slew at TT | 60 ps | 49.3 ps | sign-off clocks |
-| Register skew | 80 ps at SS (plan) | 67.9 ps by sign-off; 67.6 ps at SS and 54.4 ps at FF by the clock report | sign-off clocks, `flow/report_clock_tree.tcl` |
-| Data slew, capacitance, fanout | Liberty and SDC | met | sign-off electrical |
-| Clock gating | at least 90% of flops | 96.7% (9,607 of 9,937) | `flow/check_targets.py` |
-| SLVT share | at most 35% of cells | 9.65% (7,790 of 80,716) | `flow/check_targets.py` |
-| Idle power | at most 15% of full load | 13.7% (2.90 of 21.19 mW) | `tests/power`, routed netlist with SPEF, TT |
-| Partial-load power | at most 55% of full load | 54.8% (11.62 of 21.19 mW) | `tests/power`, same |
-| Static IR drop | 3% per rail | 1.37% (9.6 mV) on VDD, 1.06% on VSS | sign-off ir (memory power is an estimate) |
-| DRC, LVS, routing | clean | 0 violations, LVS pass, 0 router markers | sign-off drc, lvs, routing |
-| Scan chains | every flop, 9 chains | 9,937 flops, all nine chains shift | `tests/scan` on the routed netlist |
+| Target | Limit | Result | Main | Source |
+|---|---|---|---|---|
+| Step cycles, 8 hypotheses, 256 frames, 4,096 entries | 200,000 | 197,240 | 197,240 | bench run workload |
+| Step cycles, 64 frames, 512 entries | 73,500 | 67,192 | 67,192 | bench run short |
+| Scores bit-exact against the model | all runs | every bench run, RTL and both netlists | every bench run, RTL and both netlists | sign-off bench, gatesim |
+| Line and branch coverage | 90% | 99.7%, 98.0% | 99.7%, 98.0% | sign-off coverage |
+| Mutants caught | 85% and 70% | 93.3% and 100%, 2 survivors shown equivalent in doc/verification.rst | 93.3% and 100% | sign-off mutants |
+| Cells | planned size (doc/specification.rst, Size) | 73,928 synthesized, 80,716 placed | 73,780 synthesized, 78,747 placed | sign-off size, placement |
+| Starting utilization | 54% | 54.0% at the floorplan, 57.9% routed | 54.0% at the floorplan | flow floorplan, sign-off placement |
+| Outline | about 2:1, die at most 50,700 um2 | 316.494 x 159.840 um, 50,588 um2 (1.98:1) | 316.332 x 159.840 um, 50,563 um2 (1.98:1) | sign-off goals, `flow/check_targets.py` |
+| Setup, func, SS / TT / FF | 0 | +7.70 / +167 / +225 ps | +14.78 / +178 / +244 ps | sign-off slack |
+| Setup, shift at 10 ns, SS / TT / FF | 0 | +215 / +435 / +558 ps | +235 / +452 / +572 ps | sign-off slack |
+| Hold, func, SS / TT / FF | 0 | +4.03 / +9.16 / +3.40 ps | +16.94 / +15.16 / +7.07 ps | sign-off slack |
+| Hold, shift, SS / TT / FF | 0 | +4.03 / +9.16 / +3.40 ps | +16.94 / +15.16 / +7.07 ps | sign-off slack |
+| Port registers near the mean clock arrival | 5% of the period (47 ps) | 31.8 / 24.9 / 25.4 ps at SS / TT / FF | 37.1 / 23.3 / 15.6 ps | sign-off clocks |
+| Clock-pin slew at TT | 60 ps | 49.3 ps | 40.7 ps | sign-off clocks |
+| Register skew | 80 ps at SS (plan) | 67.9 ps by sign-off; 67.6 ps at SS and 54.4 ps at FF by the clock report | **89.4 ps by sign-off; 97.1 ps at SS by the clock report (miss)** | sign-off clocks, `flow/report_clock_tree.tcl` |
+| Data slew, capacitance, fanout | Liberty and SDC | met | met | sign-off electrical |
+| Clock gating | at least 90% of flops | 96.7% (9,607 of 9,937) | 96.7% (9,607 of 9,937) | `flow/check_targets.py` |
+| SLVT share | at most 35% of cells | 9.65% (7,790 of 80,716) | 10.1% (7,948 of 78,747) | `flow/check_targets.py` |
+| Idle power | at most 15% of full load | 13.7% (2.90 of 21.19 mW) | 12.7% (2.49 of 19.59 mW) | `tests/power`, routed netlist with SPEF, TT |
+| Partial-load power | at most 55% of full load | 54.8% (11.62 of 21.19 mW) | 52.4% (10.27 of 19.59 mW) | `tests/power`, same |
+| Static IR drop | 3% per rail | 1.37% (9.6 mV) on VDD, 1.06% on VSS | 1.41% on VDD, 1.04% on VSS | sign-off ir (memory power is an estimate) |
+| DRC, LVS, routing | clean | 0 violations, LVS pass, 0 router markers | 0 violations, LVS pass, 0 router markers | sign-off drc, lvs, routing |
+| Scan chains | every flop, 9 chains | 9,937 flops, all nine chains shift | all nine chains shift | `tests/scan` on the routed netlist |
 
 The block's power in the sign-off workload is 65.5 mW, 43.9 mW of it in the memories,
 whose typical-only views make it an estimate. Insertion delay of the core clock (sign-off's
@@ -112,21 +123,23 @@ The design is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Open items
 
-The run records in `runs/` give the causes. `signoff/pending` is empty.
+The run records in `runs/` give the causes.
 
-- The power ratios are met with thin margins: 13.7% idle (limit 15%) and 54.8% partial
-  (limit 55%), 0.16 points below the limit, in run release-1.0.
-- Setup at SS is met by 7.70 ps and hold at FF by 3.40 ps in run release-1.0. The
-  threshold-swap stage works only on paths under 5 ps of setup or 3 ps of hold, so little
-  more margin is left than that.
-- The flow does not repeat exactly from run to run. `optimize_mirroring` at the end of the
-  clock-tree and hold stages mirrors a slightly different set of cells in each run, and
-  the routes then differ, though detailed route repeats bit for bit on equal input. Over four clean-checkout runs, sign-off's setup at SS spread
-  over 1.6 ps and hold at FF over 0.34 ps, within release 1.0's margins
-  (`runs/release-1.0.rst`, Repeatability).
-- The routed buffer ECO (`runs/eco-buffer.rst`) has not yet routed clean, so it is not
-  part of `make signoff`. The last hold misses are mended by the threshold swap instead
-  (design review case 31).
+- Register skew on main is 97.1 ps at SS by the clock report (89.4 ps by sign-off) in run
+  closure-6, against the plan's 80 ps, so `make signoff` fails that own check; it is the
+  one row of `signoff/pending`. The threshold-swap stage moved clock cells to close setup
+  on paths whose cells were all SLVT, after an ungated group's leaf came out 29 ps later
+  than in release-1.0. The stopped-clock case of the clock report did not run behind it.
+- Setup at SS on main is +14.78 ps, 0.22 ps short of the 15 ps aimed at for release 1.1.
+- Release 1.0 itself keeps its thin margins: 54.8% partial load against 55%, setup +7.70
+  ps at SS and hold +3.40 ps at FF.
+- Mirroring now runs in a session of its own, which repeated in every trial on one
+  database. Two full runs of the same commit have not yet been compared.
+- The die follows the synthesized cell area, so the frame select gate made it 0.162 um
+  narrower and moved every south pin (`doc/pins.csv`).
+- The routed buffer ECO (`runs/eco-buffer.rst`) has not routed clean and is not part of
+  `make signoff`. It was not tried again, since the threshold-swap stage closes the last
+  misses.
 
 ## Releases
 
@@ -141,5 +154,5 @@ clean. Build 04691f1 was the first clean-checkout hand-off and is no release, si
 closure-1 judged it `SIGNOFF FAIL`. Runs closure-2 to closure-5 are recorded in `runs/`;
 closure-5 (commit 7089e79) was the first to pass sign-off, and release-1.0 repeats its
 flow with the hand-off checks added. `runs/signoff.csv` holds the figures of run
-closure-5, written by `signoff run --record` on its database; release-1.0's sign-off
-passed its record check against them.
+closure-6, written by `signoff run --record` on its database (release-1.0's sign-off had
+passed its record check against closure-5's).
