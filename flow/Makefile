@@ -297,23 +297,35 @@ test_targets_check: $(TARGETS_DB) $(FLOW_DIR)/check_targets.py $(TIGHT_LIMITS) |
 	grep -q "TARGETS FAIL" $(LOG)/check_targets_tight.log
 
 # Insertion delay and skew
+# The final database is read with its extracted parasitics, a database named in
+# CTS_DB (a stage's) with placement estimates. Both corners are reported before
+# either verdict stops the target.
 CTS_DB ?= $(BUILD_DIR)/final.odb
-clock_tree_report: $(CTS_DB) $(FLOW_DIR)/report_clock_tree.tcl $(FLOW_DIR)/load.tcl $(FUNC_SDC) | $(LOG)
-	STAGE_INPUT=$< REPORT=$(BUILD_DIR)/clock_tree.rpt $(OPENROAD) $(FLOW_DIR)/report_clock_tree.tcl 2>&1 | tee $(LOG)/clock_tree.log
-	STAGE_INPUT=$< CLOCK_REPORT_CORNER=fast REPORT=$(BUILD_DIR)/clock_tree_fast.rpt $(OPENROAD) $(FLOW_DIR)/report_clock_tree.tcl 2>&1 | tee $(LOG)/clock_tree_fast.log
+CLOCK_SPEF := $(if $(filter $(BUILD_DIR)/final.odb,$(CTS_DB)),$(BUILD_DIR)/final.spef)
+$(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.odb $(FLOW_DIR)/extract.tcl | $(LOG)
+	$(STAGE_ENV) $(OPENROAD) $(FLOW_DIR)/extract.tcl 2>&1 | tee $(LOG)/17_extract.log
+
+clock_tree_report: $(CTS_DB) $(CLOCK_SPEF) $(FLOW_DIR)/report_clock_tree.tcl $(FLOW_DIR)/load.tcl $(FUNC_SDC) | $(LOG)
+	status=0; \
+	STAGE_INPUT=$< CLOCK_REPORT_SPEF=$(CLOCK_SPEF) REPORT=$(BUILD_DIR)/clock_tree.rpt $(OPENROAD) $(FLOW_DIR)/report_clock_tree.tcl 2>&1 | tee $(LOG)/clock_tree.log || status=1; \
+	STAGE_INPUT=$< CLOCK_REPORT_SPEF=$(CLOCK_SPEF) CLOCK_REPORT_CORNER=fast REPORT=$(BUILD_DIR)/clock_tree_fast.rpt $(OPENROAD) $(FLOW_DIR)/report_clock_tree.tcl 2>&1 | tee $(LOG)/clock_tree_fast.log || status=1; \
+	exit $$status
 
 # The clock report must stop when a register clock pin has no arrival, and
 # when the skew is over the budget
 STOPPED_CLOCK := $(ROOT)/tests/cases/clock_tree_stopped_clock.sdc
-test_clock_tree_report: $(CTS_DB) $(FLOW_DIR)/report_clock_tree.tcl $(STOPPED_CLOCK) | $(LOG)
+test_clock_tree_report: $(CTS_DB) $(CLOCK_SPEF) $(FLOW_DIR)/report_clock_tree.tcl $(STOPPED_CLOCK) | $(LOG)
 	mkdir -p $(BUILD_DIR)/cases
-	! STAGE_INPUT=$< FUNC_SDC=$(STOPPED_CLOCK) REPORT=$(BUILD_DIR)/cases/stopped_clock.rpt $(OPENROAD) $(FLOW_DIR)/report_clock_tree.tcl \
+	! STAGE_INPUT=$< CLOCK_REPORT_SPEF=$(CLOCK_SPEF) FUNC_SDC=$(STOPPED_CLOCK) REPORT=$(BUILD_DIR)/cases/stopped_clock.rpt $(OPENROAD) $(FLOW_DIR)/report_clock_tree.tcl \
 	  > $(LOG)/case_stopped_clock.log 2>&1
 	grep -A1 "^1 register and macro clock pins without a propagated arrival" $(BUILD_DIR)/cases/stopped_clock.rpt
 	grep -q "no propagated arrival" $(LOG)/case_stopped_clock.log
-	! STAGE_INPUT=$< CLOCK_SKEW_BUDGET=1 REPORT=$(BUILD_DIR)/cases/skew_budget.rpt $(OPENROAD) $(FLOW_DIR)/report_clock_tree.tcl \
+	! STAGE_INPUT=$< CLOCK_REPORT_SPEF=$(CLOCK_SPEF) CLOCK_SKEW_BUDGET=1 REPORT=$(BUILD_DIR)/cases/skew_budget.rpt $(OPENROAD) $(FLOW_DIR)/report_clock_tree.tcl \
 	  > $(LOG)/case_skew_budget.log 2>&1
 	grep -q "^register skew clk .* budget 1 ps  FAIL" $(BUILD_DIR)/cases/skew_budget.rpt
+	! STAGE_INPUT=$< CLOCK_REPORT_SPEF=$(BUILD_DIR)/cases/missing.spef REPORT=$(BUILD_DIR)/cases/missing_spef.rpt $(OPENROAD) $(FLOW_DIR)/report_clock_tree.tcl \
+	  > $(LOG)/case_missing_spef.log 2>&1
+	grep -q "no parasitics file" $(LOG)/case_missing_spef.log
 
 # Placed timing at SS
 timing: $(BUILD_DIR)/9_detail_place.odb

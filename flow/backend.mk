@@ -72,6 +72,12 @@ export ECO_SWAP_MARGIN = 18
 # Paths under the hold margin (ps) move one cell one flavour slower.
 export ECO_HOLD_SWAP_MARGIN = 7
 export ECO_HOLD_SETUP_SLACK = 40
+# Register skew of clk that the clock swaps keep to (ps, SS, extracted
+# parasitics). The tree left 81 ps on run closure-6's routed database; trimmed
+# to 72 ps by 20 clock cells, it leaves 8 ps of the plan's 80 ps to the
+# difference between the stage's extraction and the final one.
+export ECO_SKEW_TARGET = 72
+export ECO_SKEW_TRIES  = 200
 
 # Fill and GDS
 # Fill goes in after detailed routing, so it holds no decap cells, whose M1

@@ -2,6 +2,8 @@
 # The LVT, RVT and SLVT version of a cell share its outline and pins, so a swap
 # needs no new routing. Setup and slew misses move their cells one flavour
 # faster, and the last hold misses one cell one flavour slower, round by round.
+# Then clock cells move the same way: the registers' spread is trimmed toward
+# ECO_SKEW_TARGET, and the misses that remain move their launch or capture clock.
 source $::env(FLOW_DIR)/load.tcl
 
 # Extracted parasitics at both corners
@@ -139,8 +141,10 @@ for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS)} {incr round} {
 # path is SLVT already, gets its launch or capture clock moved instead: a clock
 # cell above the launching or the capturing register one flavour faster or
 # slower, up to the leaf buffer. Every register below the cell moves with it, so
-# a swap stays only if the endpoint gains and neither worst slack of the block
-# falls below its margin or, if it is below already, any further.
+# a swap stays only if the endpoint gains, neither worst slack of the block
+# falls below its margin or, if it is below already, any further, and the
+# register skew stays within the bound that the trim below sets. The launch side
+# starts from the launching register's clock pin.
 proc clock_cells_above {pin} {
   set cells {}
   while {$pin ne ""} {
@@ -194,7 +198,7 @@ proc try_clock_swap {cell direction endpoint slack_property} {
   set before [get_property $endpoint $slack_property]
   replace_cell $cell [lindex [get_lib_cells */$target] 0]
   set after [get_property $endpoint $slack_property]
-  if {$after > $before + 0.1 && [worst_slack -max] >= $setup && [worst_slack -min] >= $hold} {
+  if {$after > $before + 0.1 && [worst_slack -max] >= $setup && [worst_slack -min] >= $hold && [register_skew] <= $::skew_bound} {
     utl::info FLOW 65 [format "clock: %s %s to %s, %s %.2f to %.2f ps" \
       [get_full_name $cell] $master $target [get_full_name $endpoint] $before $after]
     return 1
@@ -202,6 +206,108 @@ proc try_clock_swap {cell direction endpoint slack_property} {
   replace_cell $cell [lindex [get_lib_cells */$master] 0]
   return 0
 }
+
+# Register skew
+# The tree leaves the registers of clk about 81 ps apart at SS with extracted
+# parasitics (run closure-6), at the plan's budget of 80 ps, so that any clock
+# swap for timing broke the budget. The skew counts registers only, at the late
+# rising arrival, as the clock report does. Before the clock swaps, the registers
+# outside a window of ECO_SKEW_TARGET ps around the middle of the spread at entry
+# move in: the clock cells above the one furthest out, nearest the register
+# first, one flavour faster if it is late and slower if it is early. A swap stays
+# only if the registers' total distance outside the window falls, the skew does
+# not grow, and neither worst slack falls below its margin or, if it is below
+# already, any further. A register whose cells all fail is passed over. The clock
+# swaps for timing then keep the skew within the larger of the target and the
+# skew that the trim leaves.
+set skew_pins {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ni $::env(MACRO_MASTERS)} {
+    lappend skew_pins $pin
+  }
+}
+proc register_arrivals {} {
+  return [lmap pin $::skew_pins {get_property $pin arrival_max_rise}]
+}
+proc register_skew {} {
+  set arrivals [lsort -real [register_arrivals]]
+  return [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+}
+proc outside {low high} {
+  set total 0.0
+  foreach arrival [register_arrivals] {
+    if {$arrival > $high} {
+      set total [expr {$total + $arrival - $high}]
+    } elseif {$arrival < $low} {
+      set total [expr {$total + $low - $arrival}]
+    }
+  }
+  return $total
+}
+proc try_skew_swap {cell direction low high} {
+  set master [get_property $cell ref_name]
+  set target [$direction $master]
+  if {$target eq "" || [get_lib_cells -quiet */$target] eq ""} {
+    return 0
+  }
+  set setup [expr {min([worst_slack -max], $::env(ECO_SWAP_MARGIN))}]
+  set hold [expr {min([worst_slack -min], $::env(ECO_HOLD_SWAP_MARGIN))}]
+  set before [outside $low $high]
+  set skew [register_skew]
+  replace_cell $cell [lindex [get_lib_cells */$target] 0]
+  set after [outside $low $high]
+  if {$after < $before - 0.1 && [register_skew] <= $skew + 0.01 && [worst_slack -max] >= $setup && [worst_slack -min] >= $hold} {
+    utl::info FLOW 68 [format "skew: %s %s to %s, outside the window %.1f to %.1f ps, skew %.2f to %.2f ps" \
+      [get_full_name $cell] $master $target $before $after $skew [register_skew]]
+    return 1
+  }
+  replace_cell $cell [lindex [get_lib_cells */$master] 0]
+  return 0
+}
+set arrivals [lsort -real [register_arrivals]]
+set middle [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2.0}]
+set low [expr {$middle - $::env(ECO_SKEW_TARGET) / 2.0}]
+set high [expr {$middle + $::env(ECO_SKEW_TARGET) / 2.0}]
+utl::info FLOW 67 [format "register skew at entry %.2f ps, window %.1f to %.1f ps" [register_skew] $low $high]
+proc clock_group {pin} {
+  return [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]]
+}
+proc trim_skew {low high} {
+  set passed {}
+  set swapped 0
+  for {set try 0} {$try < $::env(ECO_SKEW_TRIES) && [register_skew] > $::env(ECO_SKEW_TARGET)} {incr try} {
+    set worst ""
+    set worst_distance 0.0
+    foreach pin $::skew_pins {
+      set arrival [get_property $pin arrival_max_rise]
+      set distance [expr {max($arrival - $high, $low - $arrival)}]
+      if {$distance > $worst_distance && [clock_group $pin] ni $passed} {
+        set worst $pin
+        set worst_distance $distance
+        set direction [expr {$arrival > $high ? "faster" : "slower"}]
+      }
+    }
+    if {$worst eq ""} {
+      break
+    }
+    set moved 0
+    foreach cell [clock_cells_above $worst] {
+      if {[try_skew_swap $cell $direction $low $high]} {
+        set moved 1
+        incr swapped
+        break
+      }
+    }
+    if {!$moved} {
+      lappend passed [clock_group $worst]
+    }
+  }
+  utl::info FLOW 67 [format "register skew after %d clock cells swapped: %.2f ps, %d register groups passed over" \
+    $swapped [register_skew] [llength $passed]]
+}
+trim_skew $low $high
+set skew_bound [expr {max([register_skew], $::env(ECO_SKEW_TARGET))}]
+utl::info FLOW 67 [format "bound for the clock swaps %.2f ps" $skew_bound]
 
 # Hold, then setup, then hold again, each launch side first. Hold goes first,
 # so that the setup swaps keep the hold margin.
@@ -220,8 +326,9 @@ foreach {kind margin launch_move capture_move property} [concat $hold_pass $setu
         continue
       }
       set moves {}
-      if {![catch {get_cells -of_objects $start} cells] && $cells ne ""} {
-        foreach cell [clock_cells_above $start] {
+      set launch [clock_pin $start]
+      if {$launch ne ""} {
+        foreach cell [clock_cells_above $launch] {
           lappend moves [list $cell $launch_move]
         }
       }
@@ -265,6 +372,7 @@ foreach line [split $slew_report "\n"] {
 }
 utl::info FLOW 62 "$swapped slow drivers one flavour faster"
 
+utl::info FLOW 67 [format "register skew at exit %.2f ps" [register_skew]]
 report_worst_slack -max
 report_worst_slack -min
 report_tns

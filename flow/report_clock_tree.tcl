@@ -1,12 +1,26 @@
 # Insertion delay and skew of each clock at one corner, on a database with a built tree
-# One corner alone (SS unless CLOCK_REPORT_CORNER says fast), propagated clocks
+# One corner alone (SS unless CLOCK_REPORT_CORNER says fast), propagated clocks.
+# A routed database is read with its extracted parasitics (CLOCK_REPORT_SPEF),
+# a placed one with placement estimates. On run closure-6's final database the
+# estimates put the register groups 50 to 79 ps later than the extraction does,
+# unevenly, so the budget of a routed tree is judged on the extraction.
 set corner [expr {[info exists ::env(CLOCK_REPORT_CORNER)] ? $::env(CLOCK_REPORT_CORNER) : "slow"}]
 set corner_label [dict get {slow SS fast FF} $corner]
 set ::env(FLOW_CORNERS) $corner
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-estimate_parasitics -placement
+set spef [expr {[info exists ::env(CLOCK_REPORT_SPEF)] ? $::env(CLOCK_REPORT_SPEF) : ""}]
+if {$spef ne ""} {
+  if {![file readable $spef]} {
+    utl::error FLOW 42 "no parasitics file $spef"
+  }
+  read_spef $spef
+  set parasitics "extracted parasitics ([file tail $spef])"
+} else {
+  set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+  estimate_parasitics -placement
+  set parasitics "placement-estimated parasitics"
+}
 
 # Clock pins of registers and macros
 # Arrivals are the late rising-edge arrivals at each clock pin, derates
@@ -35,7 +49,7 @@ foreach pin [all_registers -clock_pins] {
 
 # Report
 set report [open $::env(REPORT) w]
-puts $report "Clock tree of [file tail $::env(STAGE_INPUT)] at $corner_label, functional mode, placement-estimated parasitics"
+puts $report "Clock tree of [file tail $::env(STAGE_INPUT)] at $corner_label, functional mode, $parasitics"
 puts $report "Late rising arrivals at the clock pins (ps), skew is the latest minus the earliest\n"
 puts $report [format "%-8s %-10s %6s %9s %9s %9s %9s" clock sinks count min mean max skew]
 set extremes {}
