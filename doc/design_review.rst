@@ -341,3 +341,16 @@ Bench runs are named as in the verification document.
        SS by the clock report against the plan's 80 ps (``signoff/pending``), and the
        cause, a leaf that routing moves after the tree was balanced, is not yet fixed.
      - Run closure-6 (sign-off slack, clock report)
+   * - 38
+     - The clock swaps of case 37 never moved a launch clock: the stage walked up the
+       tree from the path's startpoint, a register's data output, and found no clock
+       cell. Only capture clocks moved, and the head registers became the latest of the
+       block. The tree itself left 80.96 ps of register skew at the stage's entry, and the
+       clock report read the routed database with placement estimates, which put each
+       group 50 to 79 ps late against the extraction.
+     - serious
+     - The launch side starts from the launching register's clock pin. Before the clock
+       swaps, the registers outside a 72 ps window move in by one flavour on a clock
+       cell, and the clock swaps keep the skew within 72 ps. The clock report reads the
+       final database's extraction at SS and FF.
+     - Run closure-7 (``runs/closure-7.rst``; sign-off slack, clock report at SS and FF)

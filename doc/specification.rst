@@ -518,14 +518,19 @@ Early register groups           a ``BUFx2`` delay at the clock input of each clo
                                 before the latest register, in up to two rounds
 Memories                        up to 40 ps ahead of the registers (leaf
                                 balance counts them 40 ps late)
-Swap stage                      a clock cell above a register whose setup or
-                                hold miss no data cell can close, one flavour
-                                faster or slower, kept only where neither worst
-                                slack falls below its margin
+Swap stage                      first the registers outside a 72 ps window
+                                around the middle of the spread move in, one
+                                clock cell one flavour faster or slower; then a
+                                clock cell above the launching or capturing
+                                register of a setup or hold miss that no data
+                                cell can close, one flavour faster or slower,
+                                kept only where neither worst slack falls below
+                                its margin and the skew stays within 72 ps
 Layers                          M4 to M7, sized for M5 wire
 Insertion delay, core clock     about 560 ps at SS with placement estimates
                                 (459 ps extracted, run closure-5)
-Register skew, core clock       at most 80 ps at SS
+Register skew, core clock       at most 80 ps at SS and at FF, on the routed
+                                database's extraction
 Port registers                  within 47 ps (5% of the period) of the mean
                                 arrival at every corner
 Clock-pin slew                  at most 60 ps at TT

@@ -181,6 +181,16 @@ macros aside). Commits are those of the RTL and flow that the run used.
      - 0 router markers, 0 DRC violations
      - 73,780 synthesized, 78,747 placed
      - 11,080 um2 (placed)
+   * - closure-7
+     - 3efa0dc, closure-6's checkout resumed from the swap stage
+     - swap stage to GDS and views; ``SIGNOFF PASS`` with ``--record``; every own check passed (skew 71.7 ps at SS, 42.8 ps at FF)
+     - +16.59 (extracted)
+     - 0.00
+     - +7.13 at FF (extracted)
+     - 0
+     - 0 router markers, 0 DRC violations
+     - 73,780 synthesized, 78,747 placed
+     - 11,080 um2 (placed)
 
 Slack in the full-pass, closure and release rows is sign-off's, from extracted parasitics at each corner.
 
@@ -193,7 +203,9 @@ fourth, which closed the skew budget and missed hold by 0.91 ps, and the hold sw
 database), ``closure-5.rst`` (the fifth, signed off), ``release-1.0.rst`` (release 1.0, its hand-off
 checks and how well the flow repeats), ``release-1.1-trials.rst`` (the power, hold and
 swap studies on release-1.0's databases behind release 1.1), ``closure-6.rst`` (the first
-run of those changes, and the clock swaps in the swap stage), ``power-classes.rst`` (clock power and hold buffers by
+run of those changes, and the clock swaps in the swap stage), ``closure-7.rst`` (the
+launch-side clock swaps, the register skew trim and the clock report on extracted
+parasitics), ``power-classes.rst`` (clock power and hold buffers by
 class, on run closure-5's database), ``closure-2-trial.rst`` (hold margins
 before routing), ``eco-buffer.rst`` (the routed buffer
 ECO, not yet clean), ``rows.rst`` (3 against 4

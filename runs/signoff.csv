@@ -10,11 +10,11 @@ shiprock_are,core_area_um2,48524.1
 shiprock_are,die_area_um2,50562.5
 shiprock_are,excepted_endpoints,900
 shiprock_are,exceptions,14
-shiprock_are,hold_slack_ns,0.007067
+shiprock_are,hold_slack_ns,0.007126
 shiprock_are,max_delays_ns,0.943
 shiprock_are,period_ns,0.943
-shiprock_are,power_mw,63.6828
-shiprock_are,setup_slack_ns,0.014779
+shiprock_are,power_mw,63.6914
+shiprock_are,setup_slack_ns,0.016591
 shiprock_are,short_step_cycles_at_4_rows,67192
 shiprock_are,step_cycles_at_4_rows,197240
 shiprock_are,synth_cells,73780

@@ -20,17 +20,17 @@ FF), register skew is 67.9 ps against the plan's 80 ps, and the idle and partial
 power ratios are 13.7% and 54.8%. The figures below come from run release-1.0, recorded
 in `runs/release-1.0.rst`, unless a row names another run.
 
-**Main is ahead of release 1.0 and not signed off at its own targets.** It carries the
-changes meant for release 1.1: a clock gate for the frame store's bank and byte selects,
-delay cells in the clock pads and in hold repair, port hold margins from measured
-correlation, a threshold swap to 18 ps setup and 7 ps hold that also swaps clock cells,
-and mirroring in a session of its own (`runs/release-1.1-trials.rst`). Their run,
-closure-6 (commit 19f5657, `runs/closure-6.rst`), ended `SIGNOFF PASS` and recorded
-`runs/signoff.csv`, with idle and partial-load power at 12.7% and 52.4% of full load,
-setup +14.78 ps at SS and hold +7.07 ps at FF. Its register skew, 97.1 ps at SS by the
-clock report, misses the plan's 80 ps, so `make signoff` fails that own check
-(`signoff/pending`), and release 1.1 waits for it. The column "Main" gives closure-6's
-figures.
+**Main is ahead of release 1.0.** It carries the changes meant for release 1.1: a clock
+gate for the frame store's bank and byte selects, delay cells in the clock pads and in
+hold repair, port hold margins from measured correlation, and a threshold swap to 18 ps
+setup and 7 ps hold that also swaps clock cells, launch and capture, after trimming the
+register skew to 72 ps (`runs/release-1.1-trials.rst`, `runs/closure-6.rst`,
+`runs/closure-7.rst`). Their last run, closure-7 (commit 3efa0dc, closure-6's checkout
+resumed from the swap stage), ended `SIGNOFF PASS` with every own check passing and
+recorded `runs/signoff.csv`: idle and partial-load power at 12.7% and 52.4% of full load,
+setup +16.59 ps at SS, hold +7.13 ps at FF, and register skew 71.7 ps at SS and 42.8 ps
+at FF by the clock report. The column "Main" gives closure-7's figures. Release 1.1 is a
+clean-checkout run of main that has not yet been made.
 
 ![Routed layout, M3 to M7](runs/layout.png)
 
@@ -46,18 +46,18 @@ figures.
 | Cells | planned size (doc/specification.rst, Size) | 73,928 synthesized, 80,716 placed | 73,780 synthesized, 78,747 placed | sign-off size, placement |
 | Starting utilization | 54% | 54.0% at the floorplan, 57.9% routed | 54.0% at the floorplan | flow floorplan, sign-off placement |
 | Outline | about 2:1, die at most 50,700 um2 | 316.494 x 159.840 um, 50,588 um2 (1.98:1) | 316.332 x 159.840 um, 50,563 um2 (1.98:1) | sign-off goals, `flow/check_targets.py` |
-| Setup, func, SS / TT / FF | 0 | +7.70 / +167 / +225 ps | +14.78 / +178 / +244 ps | sign-off slack |
+| Setup, func, SS / TT / FF | 0 | +7.70 / +167 / +225 ps | +16.59 / +162 / +210 ps | sign-off slack |
 | Setup, shift at 10 ns, SS / TT / FF | 0 | +215 / +435 / +558 ps | +235 / +452 / +572 ps | sign-off slack |
-| Hold, func, SS / TT / FF | 0 | +4.03 / +9.16 / +3.40 ps | +16.94 / +15.16 / +7.07 ps | sign-off slack |
-| Hold, shift, SS / TT / FF | 0 | +4.03 / +9.16 / +3.40 ps | +16.94 / +15.16 / +7.07 ps | sign-off slack |
-| Port registers near the mean clock arrival | 5% of the period (47 ps) | 31.8 / 24.9 / 25.4 ps at SS / TT / FF | 37.1 / 23.3 / 15.6 ps | sign-off clocks |
-| Clock-pin slew at TT | 60 ps | 49.3 ps | 40.7 ps | sign-off clocks |
-| Register skew | 80 ps at SS (plan) | 67.9 ps by sign-off; 67.6 ps at SS and 54.4 ps at FF by the clock report | **89.4 ps by sign-off; 97.1 ps at SS by the clock report (miss)** | sign-off clocks, `flow/report_clock_tree.tcl` |
+| Hold, func, SS / TT / FF | 0 | +4.03 / +9.16 / +3.40 ps | +18.31 / +11.51 / +7.13 ps | sign-off slack |
+| Hold, shift, SS / TT / FF | 0 | +4.03 / +9.16 / +3.40 ps | +18.31 / +11.51 / +7.13 ps | sign-off slack |
+| Port registers near the mean clock arrival | 5% of the period (47 ps) | 31.8 / 24.9 / 25.4 ps at SS / TT / FF | 36.8 / 23.1 / 15.5 ps | sign-off clocks |
+| Clock-pin slew at TT | 60 ps | 49.3 ps | 38.4 ps | sign-off clocks |
+| Register skew | 80 ps at SS and FF (plan) | 67.9 ps by sign-off; 67.6 ps at SS and 54.4 ps at FF by the clock report | 68.3 ps by sign-off; 71.7 ps at SS and 42.8 ps at FF by the clock report (extracted) | sign-off clocks, `flow/report_clock_tree.tcl` |
 | Data slew, capacitance, fanout | Liberty and SDC | met | met | sign-off electrical |
 | Clock gating | at least 90% of flops | 96.7% (9,607 of 9,937) | 96.7% (9,607 of 9,937) | `flow/check_targets.py` |
-| SLVT share | at most 35% of cells | 9.65% (7,790 of 80,716) | 10.1% (7,948 of 78,747) | `flow/check_targets.py` |
-| Idle power | at most 15% of full load | 13.7% (2.90 of 21.19 mW) | 12.7% (2.49 of 19.59 mW) | `tests/power`, routed netlist with SPEF, TT |
-| Partial-load power | at most 55% of full load | 54.8% (11.62 of 21.19 mW) | 52.4% (10.27 of 19.59 mW) | `tests/power`, same |
+| SLVT share | at most 35% of cells | 9.65% (7,790 of 80,716) | 10.1% (7,967 of 78,747) | `flow/check_targets.py` |
+| Idle power | at most 15% of full load | 13.7% (2.90 of 21.19 mW) | 12.7% (2.49 of 19.60 mW) | `tests/power`, routed netlist with SPEF, TT |
+| Partial-load power | at most 55% of full load | 54.8% (11.62 of 21.19 mW) | 52.4% (10.27 of 19.60 mW) | `tests/power`, same |
 | Static IR drop | 3% per rail | 1.37% (9.6 mV) on VDD, 1.06% on VSS | 1.41% on VDD, 1.04% on VSS | sign-off ir (memory power is an estimate) |
 | DRC, LVS, routing | clean | 0 violations, LVS pass, 0 router markers | 0 violations, LVS pass, 0 router markers | sign-off drc, lvs, routing |
 | Scan chains | every flop, 9 chains | 9,937 flops, all nine chains shift | all nine chains shift | `tests/scan` on the routed netlist |
@@ -104,7 +104,7 @@ and then the project's own checks (`make own`): the scan shift through every cha
 (`tests/scan`), the four-state reset check, the standard-cell power of the full, partial
 and idle runs (`tests/power`), clock gating, SLVT share and outline
 (`flow/check_targets.py`) and the clock tree's insertion delay and skew at SS and FF against the
-plan's budget (`flow/report_clock_tree.tcl`). Each own check also runs once on its
+plan's budget, on the final database's extraction (`flow/report_clock_tree.tcl`). Each own check also runs once on its
 committed bad input and must fail there. In run release-1.0 the whole `make signoff` took
 2 h 27 min: the flow 83 minutes at 12 threads, sign-off 39 minutes and the own checks 25
 minutes, and detailed routing peaked at 30.5 GB of memory.
@@ -125,12 +125,8 @@ The design is one flat level, so flat timing across a hierarchy does not apply.
 
 The run records in `runs/` give the causes.
 
-- Register skew on main is 97.1 ps at SS by the clock report (89.4 ps by sign-off) in run
-  closure-6, against the plan's 80 ps, so `make signoff` fails that own check; it is the
-  one row of `signoff/pending`. The threshold-swap stage moved clock cells to close setup
-  on paths whose cells were all SLVT, after an ungated group's leaf came out 29 ps later
-  than in release-1.0. The stopped-clock case of the clock report did not run behind it.
-- Setup at SS on main is +14.78 ps, 0.22 ps short of the 15 ps aimed at for release 1.1.
+- Main's register skew is closed by clock swaps at the end of the flow (20 clock cells in
+  run closure-7), not by the tree, which leaves about 81 ps at the swap stage's entry.
 - Release 1.0 itself keeps its thin margins: 54.8% partial load against 55%, setup +7.70
   ps at SS and hold +3.40 ps at FF.
 - Mirroring now runs in a session of its own, which repeated in every trial on one
