@@ -156,3 +156,13 @@ clean route of this ECO therefore needs a window of two to three hours with abou
 The other way is a larger hold margin in the hold and global-route stages, so that the
 routed block meets hold at FF, at the cost of routing the block again (81 minutes at 8
 threads in run full-pass).
+
+Release 1.1
+-----------
+
+Release 1.1 leaves the routed buffer ECO out of ``make signoff``, and the stage was not
+run again. In run closure-7 the threshold-swap stage alone ended at +16.59 ps setup at SS
+and +7.13 ps hold at FF by sign-off, above release 1.1's bars of 15 and 5 ps, so no miss
+is left for new buffers to close, and a clean route of this ECO would still need the two
+to three hours with about 32 GB that are estimated above. The stage stays in the
+repository (``make -f flow/Makefile eco_buffer``) as it was.
