@@ -2,13 +2,14 @@ SHIPROCK-ARE integration notes
 ==============================
 
 SHIPROCK-ARE is delivered as one hardened ASAP7 block with eight SRAM macros, a die of
-316.494 x 159.840 um with its signal pins on the south and west edges and its supply
-pins on M9. The figures on this page come from run release-1.0 (a clean checkout of
-commit e20ea60 through ``make signoff``, which ended ``SIGNOFF PASS``), from the
+316.332 x 159.840 um with its signal pins on the south and west edges and its supply
+pins on M9. The figures on this page come from run release-1.1 (a clean checkout of
+commit c3cc25e through ``make signoff``, which ended ``SIGNOFF PASS``), from the
 sign-off and the hand-off of that run, unless a figure names another run. The open items are listed
-at the end. The repository has moved on since release 1.0 (see the README): its die is
-0.162 um narrower and ``doc/pins.csv`` follows it, while the release-1.0 hand-off keeps
-the pin list of commit e20ea60. The ports, words, registers and ordering rules are in the interface
+at the end. Against release 1.0 the die is 0.162 um narrower, since the floorplan sizes
+the core from the synthesized cell area, so every south pin has moved (the west pins and
+the supply straps have not); ``doc/pins.csv`` of commit c3cc25e gives release 1.1's
+places. The ports, words, registers and ordering rules are in the interface
 document (SHIPROCK-ARE interface).
 
 Hand-off
@@ -70,7 +71,7 @@ with its arcs replaced (Port timing below); the tool's model itself is not hande
 Outline and pins
 ----------------
 
-The die is 316.494 x 159.840 um and the core sits 2.16 um inside it. The eight macros
+The die is 316.332 x 159.840 um and the core sits 2.16 um inside it. The eight macros
 stand in one row along the north core edge, and all signal pins are on the south and
 west edges. The LEF marks M1 to M9 as occupied over the block, so the chip routes
 nothing across it, and M8 and M9 above the core belong to the block's supply mesh.
@@ -79,8 +80,8 @@ nothing across it, and M8 and M9 above the core belong to the block's supply mes
 Edge         Pins   Layer Pitch        Contents, in order
 ============ ====== ===== ============ =================================================
 South        362    M5    0.816 um     frame, weight, ``clk`` and ``rst_n``, token and
-                                       score ports, west to east from x = 11.004 to
-                                       305.580 um, each bus bit-ascending
+                                       score ports, west to east from x = 10.860 to
+                                       305.436 um, each bus bit-ascending
 West         101    M4    0.672 um     register port, ``clk_cfg``, ``rst_cfg_n`` and the
                                        test ports, north to south from y = 70.524 to
                                        3.324 um, below the macro row
@@ -93,8 +94,8 @@ west end and pins on the west edge from the north end, so the register port read
 its bit order. The supply straps have the edge ``top`` and are counted from the west.
 For example::
 
-   frame_valid,input,south,1,M5,11.004,0.048
-   clk,input,south,261,M5,223.164,0.048
+   frame_valid,input,south,1,M5,10.860,0.048
+   clk,input,south,261,M5,223.020,0.048
    cfg_req,input,west,1,M4,0.048,70.524
    VDD,inout,top,1,M9,11.360,79.920
 
@@ -115,40 +116,42 @@ running the height of the core. The chip grid meets them from above. M8 carries
 horizontal straps of the same width and pitch, and sparse M7 straps join them to the M6
 and M5 straps below. Signals use M2 to M7 and never M8 or M9.
 
-Sign-off of run release-1.0 measured a static drop of 1.37% (9.6 mV) on ``VDD`` and
-1.06% (7.5 mV) on ``VSS``, fed ideally at all 15 straps of each net. It assumes the
-65.5 mW of the sign-off workload at TT, about 94 mA at 0.70 V, with 43.9 mW of it in
+Sign-off of run release-1.1 measured a static drop of 1.41% (9.9 mV) on ``VDD`` and
+1.04% (7.3 mV) on ``VSS``, fed ideally at all 15 straps of each net. It assumes the
+63.7 mW of the sign-off workload at TT, about 91 mA at 0.70 V, with 43.9 mW of it in
 the memories, from their Liberty views and the specification's 3.0 mW per 256x256 and
 2.0 mW per 256x128 macro. That memory share rests on typical-only views and is an
 estimate. Because the drops of the two levels add, the chip grid up to the M9 straps
-may lose at most 1.6% on ``VDD`` and 1.9% on ``VSS`` to stay within the specification's
+may lose at most 1.5% on ``VDD`` and 1.9% on ``VSS`` to stay within the specification's
 3% per rail.
 
 Clocks
 ------
 
 ``clk`` (943 ps) and ``clk_cfg`` (5 ns) are asynchronous to each other. The table gives
-the clock insertion from each clock pin in run release-1.0. The mean is over every register
+the clock insertion from each clock pin in run release-1.1. The mean is over every register
 clock pin, the memories and clock gates left out, as the views step prints it. The
 models' ``min_clock_tree_path`` and ``max_clock_tree_path`` give the earliest and latest
 registers. Sign-off measures the same mean with a BUFx2 driving the clock port, which
-adds about 57 ps at SS.
+adds about 59 ps at SS.
 
 ============ ====== ================== =====================
 Clock        Corner Mean from the pin  Sign-off mean, with
                                        the BUFx2 driver
 ============ ====== ================== =====================
-``clk``      SS     402 ps             459 ps
-``clk``      FF     247 ps             266 ps
-``clk_cfg``  SS     96 ps              114 ps
+``clk``      SS     385 ps             444 ps
+``clk``      FF     235 ps             255 ps
+``clk_cfg``  SS     95 ps              115 ps
 ``clk_cfg``  FF     57 ps              65 ps
 ============ ====== ================== =====================
 
 The port budgets count from the mean arrival at the block's registers. For chip-level
-balancing, the clock must therefore reach the block's ``clk`` pin about 402 ps (SS) and
-247 ps (FF) before it reaches the neighbours' flops on the frame, weight, token and score
-ports, and ``clk_cfg`` about 96 ps and 57 ps before the register port's requester. Every
-port register lies within 32 ps of the mean at every corner. The clock gates are cloned
+balancing, the clock must therefore reach the block's ``clk`` pin about 385 ps (SS) and
+235 ps (FF) before it reaches the neighbours' flops on the frame, weight, token and score
+ports, and ``clk_cfg`` about 95 ps and 57 ps before the register port's requester
+(release 1.0: 402 and 247 ps on ``clk``). Every port register lies within 37 ps of the
+mean at every corner (36.8, 23.1 and 15.5 ps at SS, TT and FF). Register skew on ``clk``
+is 71.7 ps at SS and 42.8 ps at FF by the clock report on the routed extraction. The clock gates are cloned
 beside their flops and hang on parent gates of the same enable, with delay padding below
 the gates, on one balanced tree (specification, Clock tree).
 
@@ -177,17 +180,17 @@ alone: ``flow/write_handoff_sdc.py`` takes that arrival from the final database 
 corner and shifts each input and output delay by it, the latest arrival for ``-max`` and
 the earliest for ``-min``, which is how OpenSTA applies a ``-reference_pin``. Everything
 else is the project's SDC as it stands, the BUFx2 driver on every input included, with
-the clocks propagated. The numbers of run release-1.0, in ps:
+the clocks propagated. The numbers of run release-1.1, in ps:
 
 ============ ====== ====================================================== ======= ========
 Clock        Corner Register                                               Latest  Earliest
 ============ ====== ====================================================== ======= ========
-``clk``      SS     ``u_scorer.g_score[3].score_value[8]$_DFF_P_/CLK``     494.5   424.2
-``clk_cfg``  SS     ``u_rst_cfg.stage1$_DFF_P_/CLK``                       114.5   98.7
-``clk``      TT     ``u_drain.held_row_base[3]$_SDFF_PP0_/CLK``            359.5   310.6
-``clk_cfg``  TT     ``acc_addr[4]$_DFFE_PP_/CLK``                          83.2    71.5
-``clk``      FF     ``u_drain.g_column[2].column[0][9]$_SDFF_PP0_/CLK``    285.8   246.2
-``clk_cfg``  FF     ``acc_addr[4]$_DFFE_PP_/CLK``                          65.4    56.5
+``clk``      SS     ``q_data[38]$_DFF_P_/CLK``                             479.6   409.1
+``clk_cfg``  SS     ``acc_wdata[21]$_DFFE_PP_/CLK``                        115.4   98.6
+``clk``      TT     ``u_array.bias_held[39]$_SDFF_PP0_/CLK``               346.3   298.2
+``clk_cfg``  TT     ``acc_wdata[21]$_DFFE_PP_/CLK``                        83.7    71.9
+``clk``      FF     ``u_frame_store.beat_count[1]$_SDFFE_PP0P_/CLK``       271.6   237.7
+``clk_cfg``  FF     ``acc_wdata[21]$_DFFE_PP_/CLK``                        65.7    56.8
 ============ ====== ====================================================== ======= ========
 
 The shift mode uses the same numbers. Each corner finds its own register nearest the mean,
@@ -198,11 +201,11 @@ the libraries and parasitics of sign-off's own run of that mode and corner) once
 project's SDC and once with the hand-off SDC, in both modes at SS, TT and FF.
 ``flow/check_handoff_sdc.py`` holds the setup and hold slack of every port and edge to
 within 1 ps, not only the worst port: the ``cfg_*`` and ``scan_in[8]`` ports, whose
-2.25 ns budgets never set the worst slack, are held like the rest. In run release-1.0 all 1,668 port paths of the
+2.25 ns budgets never set the worst slack, are held like the rest. In run release-1.1 all 1,668 port paths of the
 functional mode and 1,672 of the shift mode agreed at every corner, to within 0.002 ps.
 The check must also fail on two bad copies of the functional SDC at SS, which
 ``make handoff`` writes and times too. With the reference left out every one of the 1,668
-paths missed, by up to 494.5 ps, and with only ``clk_cfg``'s number 5 ps off, 286 paths
+paths missed, by up to 479.6 ps, and with only ``clk_cfg``'s number 5 ps off, 286 paths
 missed by 5.0 ps, all of them on ``cfg_*``, ``scan_in[8]``, ``scan_out[8]`` and
 ``rst_cfg_n``.
 
@@ -210,9 +213,9 @@ Timing models
 ~~~~~~~~~~~~~
 
 ``write_timing_model`` sets the derates aside, and it holds one clock-to-output table per
-output, from the longest path. Read against sign-off, its model of run release-1.0 was
-optimistic by up to 42 ps on input setup, 25 ps on input hold,
-31 ps on the longest clock-to-output and 234 ps on the shortest (the
+output, from the longest path. Read against sign-off, its model of run release-1.1 was
+optimistic by up to 42 ps on input setup, 31 ps on input hold,
+34 ps on the longest clock-to-output and 324 ps on the shortest (the
 table below), so a chip timed with it would miss setup at the inputs and hold at the
 neighbours of the outputs. The hand-off therefore carries two models per corner, written
 by ``flow/write_models.py`` from the tool's model and the port timing of the final
@@ -226,7 +229,7 @@ database with the project's SDC (functional mode):
   path.
 
 Every arc is at the block's pins. Sign-off drives each data input and the clock through a
-BUFx2 (6 to 9 ps on ``frame_data[5]`` at SS, and 58 to 65 ps on ``clk``), so the port
+BUFx2 (6 to 9 ps on ``frame_data[5]`` at SS, and 58 to 65 ps on ``clk`` in run release-1.0), so the port
 timing takes that driver's delay out of its figure rather than putting the driver into
 the model, which the chip would count twice: an input arc runs from the pin, and a clock
 insertion from the clock pin. A table is read at the SDC load plus the model pin's own
@@ -240,8 +243,8 @@ path whose endpoint sign-off lists from that input, must equal sign-off's slack 
 and fails on any that is optimistic by more than 2 ps: a setup or hold constraint or a
 longest delay that is smaller, or a shortest delay that is larger. It must also fail on
 three committed bad edits (``tests/cases/models_optimistic.json``: one setup, one hold
-and one shortest clock-to-output arc, each 3 ps optimistic), and exactly there. In run release-1.0, 783 port slacks equalled sign-off's
-at each corner (to 0.001 ps), and 51 ports had no row to compare, because sign-off lists
+and one shortest clock-to-output arc, each 3 ps optimistic), and exactly there. In run release-1.1, 774 port slacks equalled sign-off's
+at each corner (to 0.001 ps), and 60 ports had no row to compare, because sign-off lists
 their worst endpoint from another start. All 2,948 arcs of each corner passed, and the
 bad edits failed with exactly three misses at each corner.
 
@@ -254,26 +257,26 @@ longest delay and the min model for the shortest delay.
 Ports                       Arc                       SS                                    FF
                                                       Models   Tool model                   Models   Tool model
 =========================== ========================= ======== ============================ ======== ============================
-``frame_*``, ``weight_*``   Input setup               0.0      +42.2 (``frame_data[124]``)  0.0      +36.7 (``frame_valid``)
-                            Input hold                0.0      +25.1 (``frame_data[74]``)   0.0      +2.0 (``frame_data[74]``)
-                            Longest clock to output   0.0      +30.8 (``frame_ready``)      0.0      +5.3 (``weight_ready``)
-                            Shortest clock to output  0.0      +190.6 (``weight_ready``)    0.0      +135.0 (``weight_ready``)
-``token_*``, ``score_*``    Input setup               0.0      +41.1 (``score_ready``)      0.0      +34.7 (``score_ready``)
-                            Input hold                0.0      +22.6 (``score_ready``)      0.0      +0.5 (``score_ready``)
-                            Longest clock to output   0.0      +22.3 (``score_data[29]``)   0.0      0.0  (``score_data[29]``)
-                            Shortest clock to output  0.0      +233.9 (``score_data[46]``)  0.0      +146.5 (``score_data[30]``)
-``cfg_*``                   Input setup               0.0      +21.3 (``cfg_req``)          0.0      +12.4 (``cfg_req``)
-                            Input hold                0.0      +13.7 (``cfg_req``)          0.0      +5.8 (``cfg_req``)
-                            Longest clock to output   0.0      +15.1 (``cfg_ack``)          0.0      +5.9 (``cfg_ack``)
-                            Shortest clock to output  0.0      +149.9 (``cfg_ack``)         0.0      +78.0 (``cfg_ack``)
-``scan_*[7:0]``             Input setup               0.0      +36.3 (``scan_in[6]``)       0.0      +34.0 (``scan_in[6]``)
-                            Input hold                0.0      +23.3 (``scan_in[6]``)       0.0      +1.9 (``scan_in[6]``)
-                            Longest clock to output   0.0      +24.3 (``scan_out[6]``)      0.0      +1.6 (``scan_out[6]``)
-                            Shortest clock to output  0.0      +82.3 (``scan_out[6]``)      0.0      +57.5 (``scan_out[6]``)
-``scan_*[8]``               Input setup               0.0      +8.3 (``scan_in[8]``)        0.0      +5.9 (``scan_in[8]``)
-                            Input hold                0.0      +15.2 (``scan_in[8]``)       0.0      +6.2 (``scan_in[8]``)
-                            Longest clock to output   0.0      +9.3 (``scan_out[8]``)       0.0      +3.3 (``scan_out[8]``)
-                            Shortest clock to output  0.0      +30.4 (``scan_out[8]``)      0.0      +16.8 (``scan_out[8]``)
+``frame_*``, ``weight_*``   Input setup               0.0      +42.5 (``frame_data[119]``)  0.0      +34.7 (``frame_data[66]``)
+                            Input hold                0.0      +31.1 (``frame_data[66]``)   0.0      +5.6 (``frame_data[66]``)
+                            Longest clock to output   0.0      +34.0 (``weight_ready``)     0.0      +10.0 (``weight_ready``)
+                            Shortest clock to output  0.0      +323.9 (``weight_ready``)    0.0      +265.9 (``weight_ready``)
+``token_*``, ``score_*``    Input setup               0.0      +35.0 (``token_valid``)      0.0      +31.5 (``token_valid``)
+                            Input hold                0.0      +24.7 (``token_data[8]``)    0.0      +0.9 (``token_data[8]``)
+                            Longest clock to output   0.0      +24.3 (``score_valid``)      0.0      +3.0 (``score_valid``)
+                            Shortest clock to output  0.0      +250.4 (``score_valid``)     0.0      +186.5 (``score_valid``)
+``cfg_*``                   Input setup               0.0      +21.9 (``cfg_req``)          0.0      +13.2 (``cfg_req``)
+                            Input hold                0.0      +17.7 (``cfg_wdata[5]``)     0.0      +7.0 (``cfg_wdata[5]``)
+                            Longest clock to output   0.0      +11.9 (``cfg_ack``)          0.0      +3.9 (``cfg_ack``)
+                            Shortest clock to output  0.0      +78.4 (``cfg_ack``)          0.0      +38.0 (``cfg_ack``)
+``scan_*[7:0]``             Input setup               0.0      +33.3 (``scan_in[1]``)       0.0      +32.1 (``scan_in[7]``)
+                            Input hold                0.0      +24.4 (``scan_in[1]``)       0.0      +2.7 (``scan_in[7]``)
+                            Longest clock to output   0.0      +29.4 (``scan_out[7]``)      0.0      +4.9 (``scan_out[7]``)
+                            Shortest clock to output  0.0      +80.2 (``scan_out[3]``)      0.0      +56.7 (``scan_out[7]``)
+``scan_*[8]``               Input setup               0.0      +8.3 (``scan_in[8]``)        0.0      +6.1 (``scan_in[8]``)
+                            Input hold                0.0      +17.4 (``scan_in[8]``)       0.0      +6.9 (``scan_in[8]``)
+                            Longest clock to output   0.0      +9.0 (``scan_out[8]``)       0.0      +2.9 (``scan_out[8]``)
+                            Shortest clock to output  0.0      +26.8 (``scan_out[8]``)      0.0      +15.0 (``scan_out[8]``)
 =========================== ========================= ======== ============================ ======== ============================
 
 Every entry of the hand-off models lies on sign-off's figure, since the models are written
@@ -354,48 +357,73 @@ Chain                       Clock      Flops
 both clocks run at 10 ns (100 MHz), ``scan_en`` also opens every clock gate, and the
 scan ports, ``scan_en`` and ``scan_mode`` have 3.0 ns budgets against their domain's
 clock. In functional use both test controls are held low. Sign-off of run
-release-1.0 met setup in shift mode at every corner (worst 215 ps at SS) and hold too
-(worst 3.4 ps at FF). The project's own shift simulation passed all nine chains on the
-routed netlist of run release-1.0.
+release-1.1 met setup in shift mode at every corner (worst 235 ps at SS) and hold too
+(worst 7.1 ps at FF). The project's own shift simulation passed all nine chains on the
+routed netlist of run release-1.1.
 
 Power
 -----
 
 Standard-cell power at TT over one decoder step, on the routed netlist with its SPEF
-(``make power``, run release-1.0):
+(``make power``, run release-1.1; release 1.0 in brackets):
 
 ============================== ========= ============ ==================
 Run                            Power     Of full load Limit
 ============================== ========= ============ ==================
-Full load (``test=workload``)  21.19 mW  100%
-Partial load (two of eight)    11.62 mW  54.8%        55%
-Idle, clocks running           2.90 mW   13.7%        15%
+Full load (``test=workload``)  19.60 mW  100%
+                               (21.19)
+Partial load (two of eight)    10.27 mW  52.4%        55%
+                               (11.62)   (54.8%)
+Idle, clocks running           2.49 mW   12.7%        15%
+                               (2.90)    (13.7%)
 ============================== ========= ============ ==================
 
 Both ratios are within their limits, with the parent gates (run closure-1, with the
 clones on the register tree, had 59.7% and 21.2%). Sign-off's figure for the whole block
-in the same workload is 65.5 mW at TT, with 43.9 mW of it in
+in the same workload is 63.7 mW at TT, with 43.9 mW of it in
 the memories. The memories' power rests on typical-only views, so the block total is an
 estimate.
+
+The clock cells draw 5.60, 3.41 and 1.92 mW of the three runs (28.6%, 33.2% and 77.0%),
+against 6.39, 3.98 and 2.33 mW in release 1.0. By class:
+
+======================================== ====== ======== ========= ========
+Class                                    Cells  Full mW  Partial   Idle
+======================================== ====== ======== ========= ========
+Root, H-tree and leaf buffers            56     0.949    0.949     0.949
+Leaf delays                              113    0.160    0.160     0.160
+Pads at memory and direct-gate pins      77     0.249    0.249     0.249
+Match buffers and their pads             126    0.344    0.344     0.344
+Parent gates                             302    0.466    0.288     0.171
+Gates without clones, direct gates       77     0.064    0.064     0.039
+Pads below parents and gates             873    1.332    0.520     0.001
+Clone gates                              1,064  2.039    0.839     0.005
+All clock cells                          2,688  5.603    3.413     1.919
+======================================== ====== ======== ========= ========
+
+The first four classes sit above the gates and toggle in every cycle (1.70 mW, 2.11 mW
+in release 1.0). The block holds 2,198 hold cells (2,196 ``HB4xp67`` delay cells), against
+4,632 ``BUFx2`` in release 1.0.
 
 DRC markers
 -----------
 
-Sign-off of run release-1.0 ran the kit's deck on 103 of the die's 512 windows and
-judged 0 violations. It left 46,342 markers in 15 rules that stock ASAP7 blocks break
+Sign-off of run release-1.1 ran the kit's deck on 103 of the die's 512 windows and
+judged 0 violations. It left 45,793 markers in 16 rules that stock ASAP7 blocks break
 too, and does not judge them. By rule:
 
 =============== ======= =============== =======
 Rule            Markers Rule            Markers
 =============== ======= =============== =======
-V4.M5.AUX.2     13,165  M4.S.5          1,381
-V7.M8.AUX.2     6,167   V1.S.4          882
-V2.M3.AUX.2     6,167   V0.S.1          683
-V6.M7.AUX.2     5,059   M1.S.6          107
-M1.S.2          4,936   M5.S.5          102
-LIG.S.4-5       4,461   GATE.ACTIVE.S.4 25
-V5.M6.AUX.2     3,185   M4.S.3          14
-                        M4.S.4          8
+V4.M5.AUX.2     13,119  M4.S.5          1,192
+V7.M8.AUX.2     6,374   V1.S.4          928
+V2.M3.AUX.2     6,157   V0.S.1          616
+V6.M7.AUX.2     5,017   M1.S.6          117
+M1.S.2          4,969   M5.S.5          34
+LIG.S.4-5       4,515   M4.S.3          17
+V5.M6.AUX.2     2,724   M4.S.4          7
+                        GATE.ACTIVE.S.4 6
+                        M1.S.4-5        1
 =============== ======= =============== =======
 
 The memories have no layout in the kit, so the deck saw them as their LEF pins only.
@@ -403,10 +431,11 @@ The memories have no layout in the kit, so the deck saw them as their LEF pins o
 Open items
 ----------
 
-Nothing is open in sign-off or in the project's own checks. Setup at SS is met by 7.70
-ps and hold at FF by 3.40 ps, and the partial-load power ratio lies 0.16 points under its
-limit, so small changes at the chip level (a heavier load on an output, a slower input
-slew) can use these margins up. The flow does not repeat exactly from run to run, because
-the cell mirroring after the clock tree and hold repair varies (``runs/release-1.0.rst``,
-Repeatability). Over four clean-checkout runs of the same flow, sign-off's setup at SS
-spread over 1.6 ps and hold at FF over 0.34 ps.
+Nothing is open in sign-off or in the project's own checks. Setup at SS is met by 16.59
+ps and hold at FF by 7.13 ps, and the partial-load power ratio lies 2.6 points under its
+limit. Port registers lie up to 36.8 ps from the mean clock arrival at SS against the 47 ps
+that the budgets allow for. The flow repeated between two clean checkouts (runs closure-6
+and release-1.1 printed the same figures at every stage before the swap stage, and
+release-1.1 the same as closure-7 from there through sign-off); release 1.0's runs had
+spread by 1.6 ps in setup and 0.34 ps in hold (``runs/release-1.0.rst``, Repeatability).
+The memories' timing and power rest on typical-only views and are estimates.

@@ -527,8 +527,9 @@ Swap stage                      first the registers outside a 72 ps window
                                 kept only where neither worst slack falls below
                                 its margin and the skew stays within 72 ps
 Layers                          M4 to M7, sized for M5 wire
-Insertion delay, core clock     about 560 ps at SS with placement estimates
-                                (459 ps extracted, run closure-5)
+Insertion delay, core clock     478 ps at SS and 273 ps at FF, mean register
+                                arrival on the routed extraction (444 and 255 ps
+                                by sign-off, run release-1.1)
 Register skew, core clock       at most 80 ps at SS and at FF, on the routed
                                 database's extraction
 Port registers                  within 47 ps (5% of the period) of the mean
@@ -553,21 +554,26 @@ Clock power
 The clock cells draw about a third of the block's standard-cell power at full load and most
 of it at idle. The cells above the gates toggle in every cycle, whatever the load, so they
 set the idle power and weigh on the partial-load ratio. By class, at TT on the routed
-netlist of run closure-6 (``runs/closure-6.rst``):
+netlist of run release-1.1 (``runs/release-1.1.rst``; run closure-7's netlist gave the
+same figures):
 
 ======================================== ====== ======== ========= ========
 Class                                    Cells  Full mW  Partial   Idle
 ======================================== ====== ======== ========= ========
-Root, H-tree and leaf buffers            56     0.947    0.947     0.947
+Root, H-tree and leaf buffers            56     0.949    0.949     0.949
 Leaf delays                              113    0.160    0.160     0.160
-Pads at memory and direct-gate pins      77     0.248    0.248     0.248
-Match buffers and their pads             126    0.342    0.342     0.342
-Parent gates                             302    0.465    0.287     0.171
+Pads at memory and direct-gate pins      77     0.249    0.249     0.249
+Match buffers and their pads             126    0.344    0.344     0.344
+Parent gates                             302    0.466    0.288     0.171
 Gates without clones, direct gates       77     0.064    0.064     0.039
 Pads below parents and gates             873    1.332    0.520     0.001
-Clone gates                              1,064  2.036    0.840     0.005
-All clock cells                          2,688  5.595    3.408     1.915
+Clone gates                              1,064  2.039    0.839     0.005
+All clock cells                          2,688  5.603    3.413     1.919
 ======================================== ====== ======== ========= ========
+
+Release 1.0 drew 6.393, 3.984 and 2.330 mW in its 2,904 clock cells
+(``runs/closure-6.rst``, Clock power by class). The clock cells are 28.6% of the
+standard-cell power at full load, 33.2% at partial load and 77.0% at idle.
 
 Size
 ----

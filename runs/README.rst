@@ -191,6 +191,16 @@ macros aside). Commits are those of the RTL and flow that the run used.
      - 0 router markers, 0 DRC violations
      - 73,780 synthesized, 78,747 placed
      - 11,080 um2 (placed)
+   * - release-1.1
+     - c3cc25e
+     - clean-checkout ``make signoff`` (2 h 20 min): ``SIGNOFF PASS``, record passing; ``--release`` ``SIGNOFF PASS``; every own check and both hand-off checks passed
+     - +16.59 (extracted)
+     - 0.00
+     - +7.13 at FF (extracted)
+     - 0
+     - 0 router markers, 0 DRC violations
+     - 73,780 synthesized, 78,747 placed
+     - 11,080 um2 (placed)
 
 Slack in the full-pass, closure and release rows is sign-off's, from extracted parasitics at each corner.
 
@@ -205,7 +215,8 @@ checks and how well the flow repeats), ``release-1.1-trials.rst`` (the power, ho
 swap studies on release-1.0's databases behind release 1.1), ``closure-6.rst`` (the first
 run of those changes, and the clock swaps in the swap stage), ``closure-7.rst`` (the
 launch-side clock swaps, the register skew trim and the clock report on extracted
-parasitics), ``power-classes.rst`` (clock power and hold buffers by
+parasitics), ``release-1.1.rst`` (release 1.1, its hand-off checks, clock power and hold
+cells by class), ``power-classes.rst`` (clock power and hold buffers by
 class, on run closure-5's database), ``closure-2-trial.rst`` (hold margins
 before routing), ``eco-buffer.rst`` (the routed buffer
 ECO, not yet clean), ``rows.rst`` (3 against 4
@@ -215,6 +226,6 @@ array rows),
 ``margins.rst`` (slack from stage to stage, and the margins), ``fast-slew.rst`` (slew
 misses at FF), ``placement-density.rst`` (density and the port logic) and
 ``frame-read-path.rst`` (the frame-store read select). ``placement.png`` is drawn from the detail-placed database of run
-first-placement and ``congestion.png`` from the global-routed database of run release-1.0,
-both by ``flow/draw_layout.py``. ``layout.png`` is drawn from the GDS of run release-1.0 by
+first-placement and ``congestion.png`` from the global-routed database of run release-1.1,
+both by ``flow/draw_layout.py``. ``layout.png`` is drawn from the GDS of run release-1.1 by
 ``flow/draw_gds.py`` (``make -f flow/Makefile pictures`` draws the last two).
