@@ -20,10 +20,12 @@ Scan order and hold         20:25      2,117 hold cells, hold +8.52 ps, setup
 Global route and repair     20:42      setup -5.92 ps, hold +7.12 ps, 83 more
                                        hold cells, no overflow
 Detailed route              21:05      0 markers, 20 min, 30.6 GB peak
-Threshold-swap ECO          21:08      register skew 80.96 to 71.68 ps by 20
-                                       clock cells; setup -9.81 to +16.59 ps,
-                                       hold -5.79 to +7.13 ps (flow's
-                                       extraction)
+Threshold-swap ECO          21:08      1,135 cells one flavour faster and 36
+                                       slower; register skew 80.96 to 71.68 ps
+                                       by 20 clock swaps, then 27 clock swaps
+                                       for hold and setup; setup -9.81 to
+                                       +16.59 ps, hold -5.79 to +7.13 ps
+                                       (flow's extraction)
 Fill, GDS, views            21:15
 Sign-off                    21:46      31 minutes at ``-j 8``
 Own checks                  22:12      all pass
@@ -186,3 +188,6 @@ Sign-off, SS / FF                           459.4 / 266.0 444.3 / 254.6
 Register skew, clock report, SS / FF        67.6 / 54.4   71.7 / 42.8
 Register skew, sign-off                     67.9          68.3
 =========================================== ============= =============
+
+The swaps cost leakage: 0.158 mW at TT in the full run, against 0.150 mW in release 1.0,
+with SLVT at 10.12% of the cells (9.65%).
