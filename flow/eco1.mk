@@ -111,23 +111,32 @@ $(ECO_DIR)/5_spares.odb: $(ECO_DIR)/4_legal.odb $(FLOW_DIR)/eco1_spares.py | $(L
 	cat $(ECO_DIR)/3_repair_nets.txt $(ECO_DIR)/5_spares_nets.txt > $(ECO_DIR)/5_route_nets.txt
 
 # Routing of the new and changed nets, every other wire held
-# Where the router leaves markers against held nets, those nets are released
-# and routed with the rest in the next attempt.
-ROUTE_ATTEMPTS = 4
+# Each attempt routes the listed nets in a scratch block, splices their wiring
+# into the patched database in a session of its own, and checks the result
+# with the router's checker against the start's markers. Where markers lie
+# against held nets, those nets are released and routed with the rest in the
+# next attempt; where they name only routed nets, one net of each pair keeps
+# its wiring and is held in the next attempt (flow/eco1_route.py).
+ROUTE_ATTEMPTS = 6
 $(ECO_DIR)/start_check.rpt: $(START) $(FLOW_DIR)/eco1_check.tcl | $(LOG)
 	CHECK_DB=$< CHECK_REPORT=$@ $(OPENROAD) $(FLOW_DIR)/eco1_check.tcl 2>&1 | tee $(LOG)/start_check.log
 
-$(ECO_DIR)/6_route.odb: $(ECO_DIR)/5_spares.odb $(ECO_DIR)/start_check.rpt $(FLOW_DIR)/eco1_route.tcl $(FLOW_DIR)/eco1_route.py $(FLOW_DIR)/eco1_check.tcl | $(LOG)
-	input=$<; nets=$(ECO_DIR)/5_route_nets.txt; export ECO_CHECK_START=$(ECO_DIR)/start_check.rpt; \
+$(ECO_DIR)/6_route.odb: $(ECO_DIR)/5_spares.odb $(ECO_DIR)/start_check.rpt $(FLOW_DIR)/eco1_route.tcl $(FLOW_DIR)/eco1_guides.tcl $(FLOW_DIR)/eco1_global_route.tcl $(FLOW_DIR)/eco1_route.py $(FLOW_DIR)/eco1_check.tcl | $(LOG)
+	input=$<; nets=$(ECO_DIR)/5_route_nets.txt; work=$(ECO_DIR)/6_route_route; rm -f $@; \
 	for attempt in $$(seq $(ROUTE_ATTEMPTS)); do \
-	  if STAGE_INPUT=$$input STAGE_OUTPUT=$@ ECO_NETS=$$nets $(OPENROAD) $(FLOW_DIR)/eco1_route.tcl \
-	       > $(LOG)/6_route_$$attempt.log 2>&1; then \
-	    cp $$nets $(ECO_DIR)/6_route_nets.txt; echo "routed in attempt $$attempt"; exit 0; fi; \
-	  tail -3 $(LOG)/6_route_$$attempt.log; \
-	  test -f $(ECO_DIR)/6_route_route/drc.rpt || exit 1; \
-	  $(ODB_PY) $(FLOW_DIR)/eco1_route.py release $$input $$nets $(ECO_DIR)/6_route_route/drc.rpt $$ECO_CHECK_START \
-	    $(ECO_DIR)/6_release_$$attempt.odb $(ECO_DIR)/6_release_$$attempt.txt; \
-	  input=$(ECO_DIR)/6_release_$$attempt.odb; nets=$(ECO_DIR)/6_release_$$attempt.txt; rm -f $(ECO_DIR)/6_route_route/drc.rpt; \
+	  log=$(LOG)/6_route_$$attempt.log; rm -f $$work/drc.rpt $$work/routed.odb; \
+	  if STAGE_INPUT=$$input STAGE_OUTPUT=$@ ECO_NETS=$$nets $(OPENROAD) $(FLOW_DIR)/eco1_route.tcl > $$log 2>&1 && \
+	     $(ODB_PY) $(FLOW_DIR)/eco1_route.py splice $$input $$nets $$work/guides.txt $$work/routed.odb $@.tmp >> $$log 2>&1 && \
+	     rm -f $$work/drc.rpt && \
+	     CHECK_DB=$@.tmp CHECK_REPORT=$$work/drc.rpt $(OPENROAD) $(FLOW_DIR)/eco1_check.tcl >> $$log 2>&1 && \
+	     $(ODB_PY) $(FLOW_DIR)/eco1_route.py markers $$nets $$work/drc.rpt $(ECO_DIR)/start_check.rpt >> $$log 2>&1; then \
+	    mv $@.tmp $@; cp $$nets $(ECO_DIR)/6_route_nets.txt; grep "left to sign-off" $$log || true; \
+	    echo "routed in attempt $$attempt"; exit 0; fi; \
+	  tail -3 $$log; rm -f $@.tmp; \
+	  test -f $$work/drc.rpt || exit 1; \
+	  $(ODB_PY) $(FLOW_DIR)/eco1_route.py release $$input $$nets $$work/drc.rpt $(ECO_DIR)/start_check.rpt $$work/routed.odb \
+	    $(ECO_DIR)/6_release_$$attempt.odb $(ECO_DIR)/6_release_$$attempt.txt 2>&1 | tee -a $$log; \
+	  input=$(ECO_DIR)/6_release_$$attempt.odb; nets=$(ECO_DIR)/6_release_$$attempt.txt; \
 	done; exit 1
 
 # Threshold swaps of data cells with extracted parasitics

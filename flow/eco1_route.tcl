@@ -1,13 +1,20 @@
 # Routing of the ECO's nets with every other wire held
 # A detailed_route on the routed block itself also moves the neighbours of
 # the changed nets. The other nets therefore go to a scratch block as fixed
-# special wiring, and only the listed nets' new wiring is copied back.
+# metal, and only the listed nets' new wiring is copied back.
 set work [file rootname $::env(STAGE_OUTPUT)]_route
 file mkdir $work
 set python [list openroad -python -no_splash -exit -threads $::env(THREADS) $::env(FLOW_DIR)/eco1_route.py]
 
 # Held nets
-exec {*}$python hold $::env(STAGE_INPUT) $::env(ECO_NETS) $work/held.def >@ stdout 2>@ stderr
+# A first session routes the listed nets globally over the held wiring as
+# special wires. Within a margin of those guides the held wiring then becomes
+# obstructions, against which the router checks every rule (see
+# flow/eco1_route.py), and stays special wiring elsewhere.
+exec {*}$python hold $::env(STAGE_INPUT) $::env(ECO_NETS) - $work/held_special.def >@ stdout 2>@ stderr
+exec env GUIDE_DEF=$work/held_special.def GUIDE_OUT=$work/guides.txt \
+  openroad -no_init -no_splash -exit -threads $::env(THREADS) $::env(FLOW_DIR)/eco1_guides.tcl >@ stdout 2>@ stderr
+exec {*}$python hold $::env(STAGE_INPUT) $::env(ECO_NETS) $work/guides.txt $work/held.def >@ stdout 2>@ stderr
 
 # Scratch block
 # It is read from the DEF, since this method has crashed on a scratch block
@@ -17,14 +24,18 @@ foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 read_def $work/held.def
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Global route
-set_global_routing_layer_adjustment M2 $::env(GRT_ADJUST_M2)
-set_global_routing_layer_adjustment M3 $::env(GRT_ADJUST_M3)
-set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
-global_route -congestion_iterations 50 -verbose -congestion_report_file $work/congestion.rpt
+# It sets up the grid, and the first session's guides then replace its own,
+# so that the detailed route keeps to the region that the obstructions cover.
+# The guides of run eco1-trial-4's second session took one long net 19 um
+# away from the first's, into special wiring (two corner-spacing markers).
+set ::env(GUIDE_OUT) $work/guides_second.txt
+source $::env(FLOW_DIR)/eco1_global_route.tcl
+foreach net [[ord::get_db_block] getNets] {
+  $net clearGuides
+}
+read_guides $work/guides.txt
 
 # Detailed route
 # Its first two passes visit the whole block however few nets are listed, and
@@ -48,17 +59,6 @@ if {$antennas > 0} {
   utl::error FLOW 82 "$antennas nets with antenna violations"
 }
 write_db $work/routed.odb
-
-# Splice into the patched database
-exec {*}$python splice $::env(STAGE_INPUT) $::env(ECO_NETS) $work/routed.odb $::env(STAGE_OUTPUT) >@ stdout 2>@ stderr
-
-# Rules against the held wiring
-# Against special wiring the router leaves corner spacing and end-of-line rules
-# unchecked in part (run eco1-trial-2: 4 markers in the scratch block, 80 in the
-# spliced database over one window), so the spliced database is checked again
-# with its held nets ordinary. The markers name the held nets that the next
-# attempt releases.
-file delete $work/drc.rpt
-exec env CHECK_DB=$::env(STAGE_OUTPUT) CHECK_REPORT=$work/drc.rpt \
-  openroad -no_init -no_splash -exit -threads $::env(THREADS) $::env(FLOW_DIR)/eco1_check.tcl >@ stdout 2>@ stderr
-exec {*}$python markers $::env(ECO_NETS) $work/drc.rpt $::env(ECO_CHECK_START) >@ stdout 2>@ stderr
+# The splice into the patched database and the check of the spliced database
+# follow in sessions of their own (flow/eco1.mk), since this one still holds
+# the router's memory (run eco1-trial-4: killed at 42 GB during the check).

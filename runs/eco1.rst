@@ -57,12 +57,18 @@ The stages
      - ``flow/eco1_spares.py``. Spare groups on a lattice, in free sites by the same
        rule, inputs and flop clocks tied through the group's tie cells.
    * - ``6_route.odb``
-     - ``flow/eco1_route.tcl`` and ``flow/eco1_route.py``. The listed nets are routed
-       in a scratch block read from DEF, in which every other net is special wiring
-       with its own shapes, and their wires are copied into the patched database,
-       which the router's checker then reads with every net ordinary. Held nets that
-       new markers name, the router's or the checker's, are released and routed in
-       the next attempt, up to four.
+     - ``flow/eco1_route.tcl``, ``flow/eco1_guides.tcl`` and ``flow/eco1_route.py``.
+       The listed nets are routed in a scratch block read from DEF, in which every
+       other net is special with its pins. A first session routes the listed nets
+       globally over the held wiring as special wires; within 3 um of those guides
+       the held wiring then becomes obstructions, one for each wire box and each via
+       layer box (the root clock nets' boxes grown by their non-default spacing), and
+       it stays special wiring elsewhere. The router checks corner spacing and
+       end-of-line keep-out against obstructions but not against special wiring
+       (trial 3). The listed nets' wires are copied into the patched database, which
+       the router's checker then reads with every net ordinary. Held nets that new
+       markers name or touch, the router's or the checker's, are released and routed
+       in the next attempt, up to four.
    * - ``7_timing.odb``
      - ``flow/eco1_timing.tcl``. The frozen flow's threshold swaps of data cells (18 ps
        setup, 7 ps hold) on the flow's extraction, without its clock-cell swaps.
@@ -197,8 +203,8 @@ items: at SS, in both modes, four pins lie just over the 320 ps slew limit, wors
 ``eco1_092764_/A1`` (327 ps, in the read mux's copy). The repair of the new logic now
 works to a 20% slew margin (``ECO1_SLEW_MARGIN``) instead of 5%.
 
-Trial eco1-trial-3 (in progress)
---------------------------------
+Trial eco1-trial-3
+------------------
 
 Trial 2's stages with two changes: the clock gate takes the clock from
 ``clkmatch_net_1211265`` (395.1 ps at SS, ungated, above the four registers of trial
@@ -213,8 +219,18 @@ nets to 0 router markers, and the checker then found 325 markers, 150 of them ne
 on routed nets, naming 127 held nets. Attempt 3 routed those too, again to 0 router
 markers, and the checker found 303 markers, 139 of them new and on routed nets. The
 release loop does not converge: each released net meets other held wiring with the
-same blind spot. The fourth attempt was still running when this record was written,
-and the name clash and the slew margin above came after the trial started.
+same blind spot. The fourth attempt was stopped at one router marker, and the name
+clash and the slew margin above came after the trial started.
+
+Why the router misses these markers was then read on attempt 3's own blocks
+(``drt::check_drc`` over a 5 by 4 um window at 4.0 to 9.0, 42.0 to 46.0 um). The
+routed scratch block and the spliced database hold the same boxes and vias for the
+two nets of a corner-spacing marker (the routed ``clkmatch_net_311256`` and the held
+``net8017``, 18.2 nm apart corner to corner against the rule's 20). The checker marks
+them in the spliced database, not in the scratch block, where ``net8017`` is special;
+with ``net8017``'s shapes made obstructions in a copy of the scratch block, it marks
+them there too. Over the whole block the routed scratch block had 4 markers and the
+spliced database 303 (150 corner spacing, 105 end-of-line keep-out, 29 spacing).
 
 Spare cells
 -----------
