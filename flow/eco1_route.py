@@ -111,8 +111,9 @@ def net_shapes(net):
 # which a first scratch session writes. A net outside the list without wiring
 # would stay open, so it stops the step.
 #
-# The clock nets with a non-default rule keep its wider spacing: their
-# obstructions grow by the rule's spacing over the layer's.
+# The clock nets with a non-default rule keep its wider spacing and more: their
+# obstructions grow by the rule's spacing over the layer's, and at least by two
+# tracks (below).
 REGION_MARGIN = 3.0   # um around each guide
 REGION_GRID = 1.0     # um, the region's cells
 
@@ -146,6 +147,13 @@ class Region:
         return not self.cells.isdisjoint(self.covered(*box))
 
 
+# The tree's root nets (those with a non-default rule) also keep new wires two
+# tracks clear of them: in run eco1-trial-4, with only the rule's spacing,
+# new wires beside clknet_2_0_0_clk added 2.7 fF of coupling (51.1 to 53.7 fF)
+# and put the launch clock of the block's worst path 2.0 ps later.
+CLOCK_HALO_TRACKS = 2
+
+
 def ndr_growth(net, tech):
     grow = {}
     rule = net.getNonDefaultRule()
@@ -153,7 +161,8 @@ def ndr_growth(net, tech):
         for layer in tech.getLayers():
             layer_rule = rule.getLayerRule(layer)
             if layer_rule is not None and layer.getType() == "ROUTING":
-                grow[layer.getName()] = max(0, layer_rule.getSpacing() - layer.getSpacing())
+                grow[layer.getName()] = max(layer_rule.getSpacing() - layer.getSpacing(),
+                                            CLOCK_HALO_TRACKS * layer.getPitch())
     return grow
 
 

@@ -232,6 +232,55 @@ with ``net8017``'s shapes made obstructions in a copy of the scratch block, it m
 them there too. Over the whole block the routed scratch block had 4 markers and the
 spliced database 303 (150 corner spacing, 105 end-of-line keep-out, 29 spacing).
 
+Trial eco1-trial-4
+------------------
+
+The route of commit 2afe949 (held wiring near the guides as obstructions, the first
+session's guides reused, splice and check in sessions of their own), run on trial 3's
+patch, repair, legal and spare stages. Those stages predate the entry nets' rename and
+the 20% slew margin, so this database's netlist still has the name clash, and the
+trial judges the route alone. 8 threads.
+
+Each attempt's scratch block held 80,338 nets: 1.93 million obstructions within 3 um of
+the guides (16,000 to 17,000 um2 of the 50,560 um2 die) and 0.64 million special shapes
+elsewhere. Obstructions over the whole block (3.2 million) took the router past 44 GB in
+its first pass and it was killed; with the region the peak was 42.4 to 43.3 GB.
+
+=========== ============================================ ==============================
+Attempt     Router (time)                                Checker on the spliced database
+=========== ============================================ ==============================
+1           4 end-of-line keep-out markers on M2 at      not reached; released
+            92 to 95, 38 to 44 um, against held wiring    ``net7826``, ``net7831``,
+            (26.9 min)                                   ``net8018``, ``net8021``
+2           0 (13.0 min)                                 170 markers, 2 new on routed
+                                                         nets: against ``net7420``
+                                                         (released), and a corner-spacing
+                                                         pair of two routed nets' via
+                                                         landings on M2
+3           0 (15.1 min)                                 1 new: the same pair
+                                                         (``eco1_071471_``,
+                                                         ``eco1_028459_``), 19.7 nm
+                                                         corner to corner; the second
+                                                         kept its wiring and was held
+4           0 (12.3 min)                                 168 markers, none new on a
+                                                         routed net
+=========== ============================================ ==============================
+
+The pair in attempts 2 and 3 is a real corner-spacing miss between two routed nets,
+which the router's own count and a 6 by 4 um window of the checker both leave out; the
+checker over the whole block finds it. It is why a routed net of such a pair now keeps
+its wiring and is held in the next attempt. The check that killed the session in the
+first run of attempt 3 (42 GB held by the router's session) now runs in a session of its
+own.
+
+Timing in the flow's view after the swap stage: setup +14.81 ps at SS (entry -34.81,
+45 cells made one flavour faster), hold +7.06 ps at FF. The worst path is the start's
+(``group_tag[18]`` to ``head_data[111]``) with the same data delays; its launch clock
+arrives 2.0 ps later because ``clknet_2_0_0_clk`` went from 51.1 to 53.7 fF, 2.7 fF of it
+coupling to six new cone nets (``eco1_036125_`` and ``eco1_071472_`` 0.5 fF each), new
+wires that kept only the non-default rule's spacing from it. The route now keeps new
+wires two tracks clear of the root clock nets.
+
 Spare cells
 -----------
 
