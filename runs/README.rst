@@ -231,6 +231,16 @@ macros aside). Commits are those of the RTL and flow that the run used.
      - 0 router markers; 139 new markers of the router's checker on routed nets
      - 78,747 + 407 new + 741 spares
      - not read
+   * - eco1-trial-4
+     - 2afe949's route on trial 3's earlier stages
+     - ECO 1 route with held wiring as obstructions near the guides, four attempts, to GDS; ``signoff run --only routing,drc,frozen``: routing 6 of 7 items passed, the seventh failing only because its pending row is no longer needed; frozen could not read the netlist (the entry nets of trial 3's patch); drc stopped unread, to free memory for trial 5's route
+     - +14.81 (flow's extraction)
+     - 0.00
+     - +7.06 at FF (flow's extraction)
+     - n/a
+     - 0 router markers; no new marker of the router's checker (168, against the start's 183)
+     - 78,747 + 407 new + 741 spares
+     - not read
 
 Slack in the full-pass, closure and release rows is sign-off's, from extracted parasitics at each corner.
 

@@ -281,6 +281,13 @@ coupling to six new cone nets (``eco1_036125_`` and ``eco1_071472_`` 0.5 fF each
 wires that kept only the non-default rule's spacing from it. The route now keeps new
 wires two tracks clear of the root clock nets.
 
+``signoff run --only routing,drc,frozen`` on this database
+(``build/signoff/eco1_trial4``): routing passed 6 of its 7 items, the seventh failing
+only because the pending row for routing no longer matches a failure; it notes that
+nets with a non-default rule were held to the LEF's spacing, not to that rule's. frozen
+could not read the netlist (the entry nets' name clash of trial 3's patch). drc was
+stopped unread, since with the router of trial 5 running the machine had 0.8 GB left.
+
 Spare cells
 -----------
 
