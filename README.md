@@ -27,11 +27,15 @@ hypotheses were sent a token in error, the first error's kind and step) and ID v
 as a patch set in `eco/eco1` on release 1.1's routed database, with its own sign-off
 configuration, `signoff/shiprock_are_eco1.toml`. The patched RTL and bench pass the
 sign-off command's lock, design, bench, mutant (28 of 30, 20 of 20) and coverage
-(99.69%, 97.99%) checks. Three trials of the ECO's stages on run release-1.1's database
-(`runs/eco1.rst`) kept pins, outline, placement and every start net's wiring, and the
-first passed `[frozen]`; they miss the layout rules between new and held wires (corner
-spacing, end-of-line keep-out), setup at SS (+14.12 against +15 ps) and register skew
-at SS (89.7 against 80 ps, the new flops arriving late). Release 1.1
+(99.69%, 97.99%) checks. Trials of the ECO's stages on run release-1.1's database
+(`runs/eco1.rst`) kept pins, outline, placement and every start net's wiring; the first
+passed `[frozen]`. From trial 4 the route holds the other nets' wiring as obstructions
+near the changed nets, which the router checks every rule against: it ended with no new
+marker of the router's checker, and sign-off's routing check passed on it. Still open:
+setup at SS (+14.81 against +15 ps in trial 4, a clock net's new coupling that the route
+now avoids), register skew at SS (89.7 against 80 ps in trial 2, before the clock tap
+moved), and equiv, rtl, drc and electrical, which have not run on a database of the
+current stages. Release 1.1
 below stays the signed-off block.
 
 Release 1.1 comes from a clock gate for the frame store's bank and byte selects, delay
@@ -159,14 +163,13 @@ The run records in `runs/` give the causes.
 - The routed buffer ECO (`runs/eco-buffer.rst`) has not routed clean and is not part of
   `make signoff`. It was not tried again, since the threshold-swap stage meets release
   1.1's setup and hold bars.
-- ECO 1 (`runs/eco1.rst`): the route of the changed nets against held wiring breaks the
-  corner-spacing and end-of-line rules (sign-off routing and drc in trial 1; releasing
-  the held nets that the router's checker names did not converge in trial 3), setup at
-  SS is +14.12 ps in trial 2 against +15 ps, register skew at SS 89.7 ps against 80 ps
-  (the new gate's flops at 524.8 ps), and the rtl check of trial 1 found
-  differences beyond the ECO's registers that are not yet understood. The
-  clean-checkout run of release 1.2 has not been made, and `runs/signoff.csv` has no
-  row for `shiprock_are_eco1`, so `make signoff`'s ECO part fails its record check.
+- ECO 1 (`runs/eco1.rst`): setup at SS is +14.81 ps in trial 4 against +15 ps, register
+  skew at SS 89.7 ps against 80 ps in trial 2 (the new gate's flops at 524.8 ps, before
+  the tap moved to a 395 ps net), and the rtl check of trial 1 found differences beyond
+  the ECO's registers that are not yet understood. Trial 5, the first run of the current
+  stages from the patch on, was still routing when this was written. The clean-checkout
+  run of release 1.2 has not been made, and `runs/signoff.csv` has no row for
+  `shiprock_are_eco1`, so `make signoff`'s ECO part fails its record check.
 - ECO 1's spare flops lie up to 41.2 um from a point of the standard-cell area (the
   gates 19.4 um), and the library has no two-input mux for the spare groups.
 - The figures for the memories' timing and power rest on their typical-only views and
