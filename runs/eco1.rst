@@ -288,6 +288,38 @@ nets with a non-default rule were held to the LEF's spacing, not to that rule's.
 could not read the netlist (the entry nets' name clash of trial 3's patch). drc was
 stopped unread, since with the router of trial 5 running the machine had 0.8 GB left.
 
+Trial eco1-trial-5 (in progress)
+--------------------------------
+
+All stages from the patch on, as committed in 3da2661 (entry nets renamed, 20% slew
+margin, new wires two tracks clear of the root clock nets), 8 threads. The patch copied
+350 cone cells, 25 flops and the clock gate (376 cells), read five registers under 60 ps
+of setup slack through a buffer as before, and put the new flops on the eight chains,
+three or four each, with detours of 0 to 345 um; repair added 40 cells (416 new), and
+legal placement moved cells at most 12.7 um. 760 nets were listed for routing, and the
+scratch block held 1.82 million obstructions near the guides (16,442 um2) and 0.69
+million special shapes.
+
+=========== ============================================ ==============================
+Attempt     Router (time, peak)                          Checker on the spliced database
+=========== ============================================ ==============================
+1           4 end-of-line keep-out markers on M2 (30.0   not reached; released
+            min, 41.1 GB)                                ``net7826``, ``net7831``,
+                                                         ``net8018``, ``net8021``
+2           1 against ``net8020`` (18.6 min, 40.5 GB)    not reached; released
+3           3 against ``_035414_`` (19.0 min, 41.8 GB)   not reached; released
+4           0 (11.7 min, 41.4 GB)                        177 markers, 8 new on routed
+                                                         nets: released ``_035612_``,
+                                                         ``net7420``, ``net7498``; one
+                                                         corner-spacing marker on M4
+                                                         names no held wiring
+=========== ============================================ ==============================
+
+Ten of the eleven distinct places marked in trials 4 and 5 lie within x = 74 to 95 um,
+y = 37 to 44 um, and four of the eleven on the M2 to M4 tracks at y = 38.0 um, where the start
+also has minimum-width markers of the router's own patches. Why they gather there has
+not been looked into. The fifth attempt was running when this record was written.
+
 Spare cells
 -----------
 
