@@ -241,6 +241,16 @@ macros aside). Commits are those of the RTL and flow that the run used.
      - 0 router markers; no new marker of the router's checker (168, against the start's 183)
      - 78,747 + 407 new + 741 spares
      - not read
+   * - eco1-trial-5
+     - 3da2661
+     - ECO 1 from the patch on; stopped in the fifth route attempt (attempts 1 to 3: 4, 1 and 3 router markers against held wiring; attempt 4: 0 router markers, 8 new markers of the router's checker), no database finished
+     - not read
+     - not read
+     - not read
+     - n/a
+     - see ``eco1.rst``
+     - 78,747 + 416 new + 741 spares
+     - not read
 
 Slack in the full-pass, closure and release rows is sign-off's, from extracted parasitics at each corner.
 

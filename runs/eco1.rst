@@ -288,8 +288,8 @@ nets with a non-default rule were held to the LEF's spacing, not to that rule's.
 could not read the netlist (the entry nets' name clash of trial 3's patch). drc was
 stopped unread, since with the router of trial 5 running the machine had 0.8 GB left.
 
-Trial eco1-trial-5 (in progress)
---------------------------------
+Trial eco1-trial-5 (stopped)
+----------------------------
 
 All stages from the patch on, as committed in 3da2661 (entry nets renamed, 20% slew
 margin, new wires two tracks clear of the root clock nets), 8 threads. The patch copied
@@ -318,7 +318,8 @@ Attempt     Router (time, peak)                          Checker on the spliced 
 Ten of the eleven distinct places marked in trials 4 and 5 lie within x = 74 to 95 um,
 y = 37 to 44 um, and four of the eleven on the M2 to M4 tracks at y = 38.0 um, where the start
 also has minimum-width markers of the router's own patches. Why they gather there has
-not been looked into. The fifth attempt was running when this record was written.
+not been looked into. The fifth attempt was stopped in its router's second pass, to
+land the work; no database of this trial was finished.
 
 Spare cells
 -----------

@@ -167,7 +167,8 @@ The run records in `runs/` give the causes.
   skew at SS 89.7 ps against 80 ps in trial 2 (the new gate's flops at 524.8 ps, before
   the tap moved to a 395 ps net), and the rtl check of trial 1 found differences beyond
   the ECO's registers that are not yet understood. Trial 5, the first run of the current
-  stages from the patch on, was still routing when this was written. The clean-checkout
+  stages from the patch on, was stopped in its fifth route attempt, each attempt so far
+  having released a few held nets. The clean-checkout
   run of release 1.2 has not been made, and `runs/signoff.csv` has no row for
   `shiprock_are_eco1`, so `make signoff`'s ECO part fails its record check.
 - ECO 1's spare flops lie up to 41.2 um from a point of the standard-cell area (the
