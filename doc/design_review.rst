@@ -383,6 +383,9 @@ Bench runs are named as in the verification document.
        release 1.1 has over its bars.
      - serious
      - Only the new and changed nets are routed, in a scratch block where every other
-       net is fixed special wiring, and their wires are copied into the patched
-       database.
+       net is held: as obstructions within 3 um of the new nets' guides (the clock
+       nets' grown by two tracks from M3 up, so that new wires add no coupling to
+       the tree) and as special wiring elsewhere. Their wires are copied into the
+       patched database, and held nets that the router or its checker marks are
+       released into the next attempt.
      - Route trials in ``runs/eco1.rst``, and the bars of the clean-checkout run

@@ -116,13 +116,17 @@ $(ECO_DIR)/5_spares.odb: $(ECO_DIR)/4_legal.odb $(FLOW_DIR)/eco1_spares.py | $(L
 # with the router's checker against the start's markers. Where markers lie
 # against held nets, those nets are released and routed with the rest in the
 # next attempt; where they name only routed nets, one net of each pair keeps
-# its wiring and is held in the next attempt (flow/eco1_route.py).
-ROUTE_ATTEMPTS = 6
+# its wiring and is held in the next attempt; a release that would repeat an
+# earlier attempt's list also frees the held nets beside the markers
+# (flow/eco1_route.py). Each attempt
+# takes 17 to 40 minutes, most of it on the whole block's data; run
+# eco1-trial-5 needed seven.
+ROUTE_ATTEMPTS = 10
 $(ECO_DIR)/start_check.rpt: $(START) $(FLOW_DIR)/eco1_check.tcl | $(LOG)
 	CHECK_DB=$< CHECK_REPORT=$@ $(OPENROAD) $(FLOW_DIR)/eco1_check.tcl 2>&1 | tee $(LOG)/start_check.log
 
 $(ECO_DIR)/6_route.odb: $(ECO_DIR)/5_spares.odb $(ECO_DIR)/start_check.rpt $(FLOW_DIR)/eco1_route.tcl $(FLOW_DIR)/eco1_guides.tcl $(FLOW_DIR)/eco1_global_route.tcl $(FLOW_DIR)/eco1_route.py $(FLOW_DIR)/eco1_check.tcl | $(LOG)
-	input=$<; nets=$(ECO_DIR)/5_route_nets.txt; work=$(ECO_DIR)/6_route_route; rm -f $@; \
+	input=$<; nets=$(ECO_DIR)/5_route_nets.txt; seen=$$nets; work=$(ECO_DIR)/6_route_route; rm -f $@; \
 	for attempt in $$(seq $(ROUTE_ATTEMPTS)); do \
 	  log=$(LOG)/6_route_$$attempt.log; rm -f $$work/drc.rpt $$work/routed.odb; \
 	  if STAGE_INPUT=$$input STAGE_OUTPUT=$@ ECO_NETS=$$nets $(OPENROAD) $(FLOW_DIR)/eco1_route.tcl > $$log 2>&1 && \
@@ -135,8 +139,8 @@ $(ECO_DIR)/6_route.odb: $(ECO_DIR)/5_spares.odb $(ECO_DIR)/start_check.rpt $(FLO
 	  tail -3 $$log; rm -f $@.tmp; \
 	  test -f $$work/drc.rpt || exit 1; \
 	  $(ODB_PY) $(FLOW_DIR)/eco1_route.py release $$input $$nets $$work/drc.rpt $(ECO_DIR)/start_check.rpt $$work/routed.odb \
-	    $(ECO_DIR)/6_release_$$attempt.odb $(ECO_DIR)/6_release_$$attempt.txt 2>&1 | tee -a $$log; \
-	  input=$(ECO_DIR)/6_release_$$attempt.odb; nets=$(ECO_DIR)/6_release_$$attempt.txt; \
+	    $(ECO_DIR)/6_release_$$attempt.odb $(ECO_DIR)/6_release_$$attempt.txt "$$seen" 2>&1 | tee -a $$log; \
+	  input=$(ECO_DIR)/6_release_$$attempt.odb; nets=$(ECO_DIR)/6_release_$$attempt.txt; seen="$$seen $$nets"; \
 	done; exit 1
 
 # Threshold swaps of data cells with extracted parasitics

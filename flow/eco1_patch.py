@@ -325,10 +325,13 @@ for chain in sorted(candidates, key=lambda c: insertion[c[0]]):
         run.append(share.pop(0))
         point = location(run[-1])
     # The run is entered through a buffer of its own beside the chain, so that the
-    # detour is not driven by the chain's last hold cell.
+    # detour is not driven by the chain's last hold cell. It drives the whole
+    # detour: in run eco1-trial-5 a BUFx2 drove 154 um of it, and the first new
+    # flop's scan input saw 338 ps at SS against the 320 ps limit (placement
+    # estimates had put it under the repair's margin).
     source = after.findITerm("SI").getNet()
     after.findITerm("SI").disconnect()
-    entry = create("BUFx2_ASAP7_75t_R", f"eco1_scan_entry_{chain[0].strip('scan_in[]')}")
+    entry = create("BUFx6f_ASAP7_75t_R", f"eco1_scan_entry_{chain[0].strip('scan_in[]')}")
     entry.setLocation(*after.getLocation())
     entry.setPlacementStatus("PLACED")
     connect(entry.findITerm("A"), source)

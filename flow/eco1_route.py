@@ -151,7 +151,16 @@ class Region:
 # tracks clear of them: in run eco1-trial-4, with only the rule's spacing,
 # new wires beside clknet_2_0_0_clk added 2.7 fF of coupling (51.1 to 53.7 fF)
 # and put the launch clock of the block's worst path 2.0 ps later.
+#
+# The other clock nets keep the same two tracks from M3 up. In run
+# eco1-trial-5, where only the root nets had them, new nets added 1.4 fF of
+# coupling to clknet_leaf_39_clk (eco1_001797_ 0.73 fF, on the next M4 track
+# for 6 um), and the launch clock of the worst path (frames[0] to
+# head_data[111]) came 2.6 ps later than in run release-1.1: +14.4 ps of setup
+# against +16.8. M1 and M2 stay as they are, since there the new cells' pins
+# are reached beside the clock pins of their neighbours.
 CLOCK_HALO_TRACKS = 2
+CLOCK_HALO_FROM = 3   # routing level: M3
 
 
 def ndr_growth(net, tech):
@@ -163,6 +172,10 @@ def ndr_growth(net, tech):
             if layer_rule is not None and layer.getType() == "ROUTING":
                 grow[layer.getName()] = max(layer_rule.getSpacing() - layer.getSpacing(),
                                             CLOCK_HALO_TRACKS * layer.getPitch())
+    elif net.getSigType() == "CLOCK":
+        for layer in tech.getLayers():
+            if layer.getType() == "ROUTING" and layer.getRoutingLevel() >= CLOCK_HALO_FROM:
+                grow[layer.getName()] = CLOCK_HALO_TRACKS * layer.getPitch()
     return grow
 
 
@@ -509,8 +522,21 @@ class Everywhere:
 # in attempts 2 and 3 alike), names no held net. Where no held net is named at
 # all, the first of such a pair keeps this attempt's wiring and is held in the
 # next attempt, so that the router meets it as an obstruction.
-def release(patched, nets_path, drc_path, baseline_path, routed, output, nets_output):
+#
+# The router works the same on the same input, so a release that gives back a
+# list that an earlier attempt routed would repeat that attempt. In run
+# eco1-trial-6 the pair of a start net (_056530_) and a new net on one M2
+# track took turns: attempt 5 kept the start net's wiring, attempt 6 marked
+# the new net against it and released it again, which gave attempt 5's list
+# and database once more. Such a release also frees every held signal net
+# with a box within WIDEN_NEAR of a new marker, so that the next attempt has
+# room that the repeated one lacked.
+WIDEN_NEAR = 1000  # database units (nm)
+
+
+def release(patched, nets_path, drc_path, baseline_path, routed, output, nets_output, earlier):
     names = read_nets(nets_path)
+    seen = [read_nets(path) for path in earlier.split()]
     db, block = read_block(patched)
     named = set().union(*marker_nets(drc_path, names, baseline_path))
     start = {(kind, place) for kind, place, _ in read_markers(baseline_path)}
@@ -533,6 +559,25 @@ def release(patched, nets_path, drc_path, baseline_path, routed, output, nets_ou
     kept = sorted({pair[0] for pair in pairs}) if not held else []
     if not held and not kept:
         fail(f"no held net is named by the markers in {drc_path}")
+    if (names | set(held)) - set(kept) in seen:
+        boxes = boxes or held_boxes(block, names)
+        near = set()
+        for kind, place, nets in new_markers(drc_path, names, baseline_path):
+            if own_patch(kind, nets):
+                continue
+            layer, box = marker_place(place)
+            x0, y0, x1, y1 = box[0] - WIDEN_NEAR, box[1] - WIDEN_NEAR, box[2] + WIDEN_NEAR, box[3] + WIDEN_NEAR
+            near |= {net for net, shapes in boxes
+                     if block.findNet(net).getSigType() != "CLOCK"
+                     and any(u0 <= x1 and x0 <= u1 and v0 <= y1 and y0 <= v1 for _, u0, v0, u1, v1 in shapes)}
+        widened = sorted(near - names - set(held))
+        if not widened:
+            fail(f"the release repeats an earlier attempt's list, and no held signal net lies within "
+                 f"{WIDEN_NEAR} nm of the markers")
+        print(f"the release repeats an earlier attempt's list: also released {len(widened)} held signal nets "
+              f"within {WIDEN_NEAR} nm of the markers: {' '.join(widened)}", flush=True)
+        held = sorted(set(held) | set(widened))
+        kept = []
     for name in held:
         net = block.findNet(name)
         if net is None or net.isSpecial() or net.getWire() is None:
@@ -557,7 +602,7 @@ USAGE = {
     "hold": "PATCHED.odb NETS GUIDES HELD.def",
     "splice": "PATCHED.odb NETS GUIDES ROUTED.odb OUTPUT.odb",
     "check": "PATCHED.odb NETS OUTPUT.odb",
-    "release": "PATCHED.odb NETS DRC.rpt START.rpt ROUTED.odb OUTPUT.odb OUTPUT_NETS",
+    "release": "PATCHED.odb NETS DRC.rpt START.rpt ROUTED.odb OUTPUT.odb OUTPUT_NETS EARLIER_NETS",
     "markers": "NETS DRC.rpt START.rpt",
 }
 

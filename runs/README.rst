@@ -243,13 +243,23 @@ macros aside). Commits are those of the RTL and flow that the run used.
      - not read
    * - eco1-trial-5
      - 3da2661
-     - ECO 1 from the patch on; stopped in the fifth route attempt (attempts 1 to 3: 4, 1 and 3 router markers against held wiring; attempt 4: 0 router markers, 8 new markers of the router's checker), no database finished
+     - ECO 1 from the patch on, to GDS; route in seven attempts (the fifth to seventh resumed after a stop); ``signoff run``: 25 passed, equiv, rtl and drc failing only on pending rows no longer needed, electrical open (one scan input at 338 ps against 320 ps at SS), record open
+     - +14.44 (sign-off)
+     - 0.00
+     - +6.99 (sign-off)
+     - n/a
+     - 0 router markers; no new marker of the router's checker (164, against the start's 183); sign-off drc and routing passed
+     - 78,747 + 416 new + 741 spares
+     - 11,217 um2 (cell area, sign-off)
+   * - eco1-trial-6
+     - this commit's flow (clock nets' halo, BUFx6f scan entries)
+     - ECO 1 from the patch on; the route loop repeated itself after attempt 6 (a kept and released start net in turn) and was resumed at attempt 6 with the loop's new repeat rule
      - not read
      - not read
      - not read
      - n/a
      - see ``eco1.rst``
-     - 78,747 + 416 new + 741 spares
+     - 78,747 + 412 new + 741 spares
      - not read
 
 Slack in the full-pass, closure and release rows is sign-off's, from extracted parasitics at each corner.

@@ -39,7 +39,7 @@ The stages
        net with the most slack, so that the critical net keeps its load and its
        wiring. The new clock gate takes the clock from an ungated net of the tree
        (``ECO_CLOCK_NET``), which the script checks. The new flops join the scan
-       chains, three or four to a chain, each run entered through a buffer of its
+       chains, three or four to a chain, each run entered through a BUFx6f of its
        own. Every net whose pins change loses its wires and is listed for routing.
    * - ``3_repair.odb``
      - ``flow/eco1_repair.tcl``. Unchanged nets keep the start's extracted parasitics,
@@ -62,13 +62,14 @@ The stages
        other net is special with its pins. A first session routes the listed nets
        globally over the held wiring as special wires; within 3 um of those guides
        the held wiring then becomes obstructions, one for each wire box and each via
-       layer box (the root clock nets' boxes grown by their non-default spacing), and
+       layer box (the clock nets' boxes grown by two tracks from M3 up, and the root
+       nets' by at least their non-default spacing on every layer), and
        it stays special wiring elsewhere. The router checks corner spacing and
        end-of-line keep-out against obstructions but not against special wiring
        (trial 3). The listed nets' wires are copied into the patched database, which
        the router's checker then reads with every net ordinary. Held nets that new
        markers name or touch, the router's or the checker's, are released and routed
-       in the next attempt, up to four.
+       in the next attempt, up to ten.
    * - ``7_timing.odb``
      - ``flow/eco1_timing.tcl``. The frozen flow's threshold swaps of data cells (18 ps
        setup, 7 ps hold) on the flow's extraction, without its clock-cell swaps.
@@ -288,8 +289,8 @@ nets with a non-default rule were held to the LEF's spacing, not to that rule's.
 could not read the netlist (the entry nets' name clash of trial 3's patch). drc was
 stopped unread, since with the router of trial 5 running the machine had 0.8 GB left.
 
-Trial eco1-trial-5 (stopped)
-----------------------------
+Trial eco1-trial-5
+------------------
 
 All stages from the patch on, as committed in 3da2661 (entry nets renamed, 20% slew
 margin, new wires two tracks clear of the root clock nets), 8 threads. The patch copied
@@ -299,6 +300,10 @@ three or four each, with detours of 0 to 345 um; repair added 40 cells (416 new)
 legal placement moved cells at most 12.7 um. 760 nets were listed for routing, and the
 scratch block held 1.82 million obstructions near the guides (16,442 um2) and 0.69
 million special shapes.
+
+The route loop was stopped in its fifth attempt to land commit a836aeb. It was then
+resumed at the fifth attempt from the fourth attempt's release (the same database and
+net list, by the same commands at 8 threads) and ran to its end:
 
 =========== ============================================ ==============================
 Attempt     Router (time, peak)                          Checker on the spliced database
@@ -313,13 +318,109 @@ Attempt     Router (time, peak)                          Checker on the spliced 
                                                          ``net7420``, ``net7498``; one
                                                          corner-spacing marker on M4
                                                          names no held wiring
+5           0 (17 min for the attempt, 40.9 GB)          166 markers, 1 new: released
+                                                         ``_056553_``
+6           0 (17 min)                                   166 markers, 2 new: corner
+                                                         spacing between routed nets
+                                                         only (M2 at 64.93, 38.00 um;
+                                                         M4 at 74.98, 37.99 um);
+                                                         ``_006785_`` and ``_034834_``
+                                                         kept their wiring
+7           0 (16 min)                                   164 markers, none new on a
+                                                         routed net
 =========== ============================================ ==============================
 
-Ten of the eleven distinct places marked in trials 4 and 5 lie within x = 74 to 95 um,
-y = 37 to 44 um, and four of the eleven on the M2 to M4 tracks at y = 38.0 um, where the start
-also has minimum-width markers of the router's own patches. Why they gather there has
-not been looked into. The fifth attempt was stopped in its router's second pass, to
-land the work; no database of this trial was finished.
+Each attempt spent about 10 of its 17 minutes in the router's first two passes over the
+whole block. Ten of the thirteen distinct places marked in trials 4 and 5 lie within
+x = 64 to 95 um, y = 37 to 44 um, six of them on the M2 to M4 tracks at y = 38.0 um,
+where the start also has minimum-width markers of the router's own patches. Why they
+gather there has not been looked into.
+
+Timing in the flow's view. At the swap stage's entry the worst setup path at SS was a
+new one, -74.8 ps from ``u_seq.u_ports.token_hyp[1]`` to ``u_regs.err_step[14]``: the
+copied cone of the discarded-token test runs 875 ps through 13 cells spread over 150 um
+(x = 81 to 230 um), and the new flops' clock comes about 97 ps before the launching
+flop's. The same path was -7.7 ps on placement estimates after legal placement, which
+had moved some of the cone's cells away from their neighbours (``eco1_094272_`` to
+x = 187 um between cells at 219 and 224 um). The swap stage made 77 cells one flavour
+faster and 2 one flavour slower; in a fresh session on its database that path then had
++23.7 ps, and the worst setup path at SS was the start's ``frames[0]`` to
+``head_data[111]`` at +14.4 ps (+16.8 ps in run release-1.1), hold +7.0 ps at FF. The
+swap session's own closing report printed -242.4 ps of setup after its swaps, which a
+fresh session on the written database does not show; this has not been explained.
+
+The 2.4 ps lost on ``frames[0]`` to ``head_data[111]`` are in its launch clock, which
+arrives 2.6 ps later than in run release-1.1. ``clknet_leaf_39_clk`` went from 40.8 to
+41.9 fF, with 1.4 fF of new coupling: ``eco1_001797_`` (0.73 fF) runs on the next M4
+track beside it for 6 um, ``eco1_036158_`` (0.25 fF) likewise for 2.4 um, and two
+start nets whose pins the patch changed (``_016871_``, ``_011651_``) were rerouted
+near it and add 0.34 fF. Its slower edge delays the gate
+``u_seq.u_cg_config.u_icg_p2`` behind it. ``clknet_2_1_0_clk`` gained 0.5 fF and
+``clknet_1_0_0_clk`` 0.4 fF of coupling too. The route now keeps new wires two tracks
+clear of every held clock net from M3 up (trial 6).
+
+Clock report at SS on the route stage's database and extraction: register skew 73.2 ps
+(435.2 to 508.4 ps, mean 479.3 ps), the new flops inside the start's spread; FF was
+not reported on this trial.
+
+``signoff run`` on the final database (``build/signoff/eco1_trial5``, 35 min at
+``-j 8``): ``SIGNOFF FAIL``, 25 checks passed, among them frozen, routing, lvs, slack,
+clocks, constrained, power, ir, gatesim, mutants and coverage.
+
+- equiv, rtl and drc failed only because their pending rows no longer matched a failure;
+  every other item of the three passed. The rtl differences of trial 1 did not recur.
+- electrical (open): one pin over the 320 ps slew limit at SS in both modes,
+  ``u_regs.err_hyp[0]/SI`` at 338 ps. Chain 5's run of new flops is entered through a
+  BUFx2 beside the chain at x = 239 um, which drives 154 um of wire to the first new
+  flop at x = 102 um; placement estimates had put that net under the repair's 20% slew
+  margin. The entry buffers are now BUFx6f.
+- record (open): ``runs/signoff.csv`` has no row for ``shiprock_are_eco1`` yet.
+- Figures: setup +14.44 ps at SS, hold +6.99 ps, 73,546 synthesized cells, 11,217 um2
+  of cell area (11,080 in release-1.1), 582,520 um of wire (569,041).
+
+Trial eco1-trial-6
+------------------
+
+Trial 5's fixes, all stages from the patch on, 8 threads: new wires kept two tracks
+clear of every held clock net from M3 up (not only the root nets), and BUFx6f entry
+buffers for the chains' runs of new flops. The patch and the chains came out as in
+trial 5; repair added 36 cells (412 new, 7 slew violations repaired against 9), legal
+placement moved cells at most 12.7 um, and 756 nets were listed for routing.
+
+=========== ============================================ ==============================
+Attempt     Router (time of the attempt, peak)           Checker on the spliced database
+=========== ============================================ ==============================
+1           5 end-of-line keep-out markers on M2 (40     not reached; released
+            min, 40.6 GB)                                ``net7826``, ``net7831``,
+                                                         ``net8018``, ``net8020``,
+                                                         ``net8021``
+2           1 against ``net8280`` (25 min, 41.6 GB)      not reached; released
+3           0 (20 min, 41.2 GB)                          176 markers, 8 new: released
+                                                         ``_056530_``, ``_056553_``,
+                                                         ``net7420``
+4           0 (21 min, 41.2 GB)                          184 markers, new ones against
+                                                         ``_035612_`` and ``_056287_``
+                                                         (released)
+5           0 (21 min, 40.9 GB)                          179 markers, 10 new, all
+                                                         between routed nets (M2 at
+                                                         y = 37.98 um, x = 63.9 and
+                                                         114.0 um; M3 at 109.2 um);
+                                                         ``_056530_`` kept its wiring
+6           0 (21 min, 40.8 GB)                          173 markers, 5 new: a line end
+                                                         8 nm from ``_056530_``'s kept
+                                                         wiring on the M2 track at
+                                                         y = 37.99 um, x = 114.0 um;
+                                                         ``_056530_`` released again
+=========== ============================================ ==============================
+
+The release after attempt 6 gave back attempt 5's list and database, so the loop would
+have repeated attempts 5 and 6 to its end; the seventh attempt was stopped. The router
+reported no marker in attempts 3 to 6, so the two line ends on one M2 track that its
+checker then finds are invisible to it in both arrangements. The loop now detects a
+release that repeats an earlier attempt's list, and then also frees every held signal
+net within 1 um of the new markers. Attempts 1 to 5 never repeated a list, so they are
+the same under that rule, and the trial was resumed at attempt 6 from attempt 5's
+release.
 
 Spare cells
 -----------
@@ -352,20 +453,15 @@ flops are left out of the clock-gating and clock-tree figures and counted apart 
 Open after the trials
 ---------------------
 
-- Routing against held wiring (corner spacing, end-of-line keep-out) is not met, and
-  the root clock nets may lose their spacing. Releasing the held nets that the router's
-  checker names does not converge (trial 3: 150, then 139 new markers). Not yet tried:
-  routing the listed nets with a wider spacing rule, so that they keep clear of held
-  wiring whatever the router checks against it, and keeping the held clock nets'
-  non-default spacing in the scratch block.
-- Setup at SS is +14.12 ps in trial 2, against the release's bar of +15 ps.
-- Register skew at SS is 89.7 ps in trial 2 (71.7 ps at the start), over the plan's 80
-  ps, because the new gate's flops arrive late.
-- In trial 1 the rtl check also found 50 outputs, 660 registers and 2 memory address
-  pins that differ from the RTL (``score_data``, ``u_state_store`` addresses), beyond
-  the 25 mis-clocked registers. Not yet understood; on trial 2 the equivalence and rtl
-  checks could not read the netlist (a name clash, now fixed), so neither has run on a
-  database with the ungated clock.
+- Setup at SS: +14.44 ps by sign-off in trial 5, against the release's bar of +15 ps,
+  from new coupling to a leaf clock net; trial 6 keeps new wires two tracks clear of
+  every held clock net from M3 up.
+- The route loop takes several attempts of 17 to 40 minutes each (seven in trial 5),
+  most of each in the router's two passes over the whole block. The markers that the
+  router leaves out and its checker then finds lie mostly on the M2 to M4 tracks near
+  y = 38.0 um between x = 63 and 114 um; why has not been looked into.
+- The swap stage's own closing report disagrees with a fresh session on its database
+  (trial 5: -242.4 against +14.4 ps); the fresh session and sign-off agree.
 - The chains' runs of new flops leave long detours (98 to 345 um of round trip) to keep
   the chains within five flops of each other (1,231 to 1,236).
 - The clean-checkout run of release 1.2, its rebuild's comparison with run

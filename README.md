@@ -25,18 +25,18 @@ records.
 **ECO 1 (release 1.2) is in work and not signed off.** It adds ERR_INFO at 0x034 (which
 hypotheses were sent a token in error, the first error's kind and step) and ID version 2
 as a patch set in `eco/eco1` on release 1.1's routed database, with its own sign-off
-configuration, `signoff/shiprock_are_eco1.toml`. The patched RTL and bench pass the
-sign-off command's lock, design, bench, mutant (28 of 30, 20 of 20) and coverage
-(99.69%, 97.99%) checks. Trials of the ECO's stages on run release-1.1's database
-(`runs/eco1.rst`) kept pins, outline, placement and every start net's wiring; the first
-passed `[frozen]`. From trial 4 the route holds the other nets' wiring as obstructions
-near the changed nets, which the router checks every rule against: it ended with no new
-marker of the router's checker, and sign-off's routing check passed on it. Still open:
-setup at SS (+14.81 against +15 ps in trial 4, a clock net's new coupling that the route
-now avoids), register skew at SS (89.7 against 80 ps in trial 2, before the clock tap
-moved), and equiv, rtl, drc and electrical, which have not run on a database of the
-current stages. Release 1.1
-below stays the signed-off block.
+configuration, `signoff/shiprock_are_eco1.toml`. Trials of the ECO's stages run on run
+release-1.1's database (`runs/eco1.rst`). The first full run of the stages, trial 5
+(commit 3da2661), went through every sign-off check (`signoff run`, 25 passed): frozen,
+equiv, rtl, routing, drc, lvs, slack, clocks, power, gatesim, mutants and coverage passed
+(equiv, rtl and drc reported only that their pending rows were no longer needed). Two
+items stayed open: one scan input over the slew limit at SS (338 against 320 ps, at the
+end of a 154 um scan detour), and `runs/signoff.csv` has no row for the ECO yet. Setup at
+SS is +14.44 ps by sign-off, against the release's bar of +15 ps, because new wires
+coupled onto a leaf clock net. Trial 6 keeps new wires clear of every clock net and
+drives the scan detours with stronger buffers; its route loop went into a cycle at its
+sixth attempt, which the loop now breaks, and it has not ended. Release 1.1 below stays
+the signed-off block.
 
 Release 1.1 comes from a clock gate for the frame store's bank and byte selects, delay
 cells in the clock pads and in hold repair, port hold margins from measured correlation,
@@ -163,14 +163,13 @@ The run records in `runs/` give the causes.
 - The routed buffer ECO (`runs/eco-buffer.rst`) has not routed clean and is not part of
   `make signoff`. It was not tried again, since the threshold-swap stage meets release
   1.1's setup and hold bars.
-- ECO 1 (`runs/eco1.rst`): setup at SS is +14.81 ps in trial 4 against +15 ps, register
-  skew at SS 89.7 ps against 80 ps in trial 2 (the new gate's flops at 524.8 ps, before
-  the tap moved to a 395 ps net), and the rtl check of trial 1 found differences beyond
-  the ECO's registers that are not yet understood. Trial 5, the first run of the current
-  stages from the patch on, was stopped in its fifth route attempt, each attempt so far
-  having released a few held nets. The clean-checkout
-  run of release 1.2 has not been made, and `runs/signoff.csv` has no row for
-  `shiprock_are_eco1`, so `make signoff`'s ECO part fails its record check.
+- ECO 1 (`runs/eco1.rst`): setup at SS is +14.44 ps in trial 5 against +15 ps, and one
+  scan input is over the slew limit there; trial 6, with the fixes for both, has not
+  finished its route. The route loop takes six or more attempts of 17 to 40 minutes,
+  and the markers that the router leaves out lie mostly on the tracks near y = 38.0 um,
+  which has not been looked into. The clean-checkout run of release 1.2 has not been
+  made, and `runs/signoff.csv` has no row for `shiprock_are_eco1`, so `make signoff`'s
+  ECO part fails its record check.
 - ECO 1's spare flops lie up to 41.2 um from a point of the standard-cell area (the
   gates 19.4 um), and the library has no two-input mux for the spare groups.
 - The figures for the memories' timing and power rest on their typical-only views and
