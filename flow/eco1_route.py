@@ -529,9 +529,11 @@ class Everywhere:
 # track took turns: attempt 5 kept the start net's wiring, attempt 6 marked
 # the new net against it and released it again, which gave attempt 5's list
 # and database once more. Such a release also frees every held signal net
-# with a box within WIDEN_NEAR of a new marker, so that the next attempt has
-# room that the repeated one lacked.
-WIDEN_NEAR = 1000  # database units (nm)
+# with a box on a new marker's layer within WIDEN_NEAR of it, so that the next
+# attempt has room that the repeated one lacked. Within 1 um that was 85 nets
+# on every layer and 70 on M2 alone around one place in trial 6, mostly the
+# M2 landings of pin access.
+WIDEN_NEAR = 300  # database units (nm), about eight M2 tracks
 
 
 def release(patched, nets_path, drc_path, baseline_path, routed, output, nets_output, earlier):
@@ -569,13 +571,14 @@ def release(patched, nets_path, drc_path, baseline_path, routed, output, nets_ou
             x0, y0, x1, y1 = box[0] - WIDEN_NEAR, box[1] - WIDEN_NEAR, box[2] + WIDEN_NEAR, box[3] + WIDEN_NEAR
             near |= {net for net, shapes in boxes
                      if block.findNet(net).getSigType() != "CLOCK"
-                     and any(u0 <= x1 and x0 <= u1 and v0 <= y1 and y0 <= v1 for _, u0, v0, u1, v1 in shapes)}
+                     and any(name == layer and u0 <= x1 and x0 <= u1 and v0 <= y1 and y0 <= v1
+                             for name, u0, v0, u1, v1 in shapes)}
         widened = sorted(near - names - set(held))
         if not widened:
-            fail(f"the release repeats an earlier attempt's list, and no held signal net lies within "
-                 f"{WIDEN_NEAR} nm of the markers")
+            fail(f"the release repeats an earlier attempt's list, and no held signal net lies on a "
+                 f"marker's layer within {WIDEN_NEAR} nm of it")
         print(f"the release repeats an earlier attempt's list: also released {len(widened)} held signal nets "
-              f"within {WIDEN_NEAR} nm of the markers: {' '.join(widened)}", flush=True)
+              f"on the markers' layers within {WIDEN_NEAR} nm of them: {' '.join(widened)}", flush=True)
         held = sorted(set(held) | set(widened))
         kept = []
     for name in held:

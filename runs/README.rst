@@ -252,7 +252,7 @@ macros aside). Commits are those of the RTL and flow that the run used.
      - 78,747 + 416 new + 741 spares
      - 11,217 um2 (cell area, sign-off)
    * - eco1-trial-6
-     - this commit's flow (clock nets' halo, BUFx6f scan entries)
+     - b812cde
      - ECO 1 from the patch on; the route loop repeated itself after attempt 6 (a kept and released start net in turn) and was resumed at attempt 6 with the loop's new repeat rule
      - not read
      - not read

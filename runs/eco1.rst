@@ -418,9 +418,14 @@ have repeated attempts 5 and 6 to its end; the seventh attempt was stopped. The 
 reported no marker in attempts 3 to 6, so the two line ends on one M2 track that its
 checker then finds are invisible to it in both arrangements. The loop now detects a
 release that repeats an earlier attempt's list, and then also frees every held signal
-net within 1 um of the new markers. Attempts 1 to 5 never repeated a list, so they are
-the same under that rule, and the trial was resumed at attempt 6 from attempt 5's
-release.
+net with a box on a new marker's layer within 300 nm of it. Attempts 1 to 5 never
+repeated a list, so they are the same under that rule, and the trial was resumed at
+attempt 6 from attempt 5's release. The rerun attempt 6 gave the same 173 markers and
+5 new ones. Within 1 um on every layer the rule would have freed 85 nets (70 on M2
+alone, mostly pin-access landings), and that release was discarded before its attempt;
+within 300 nm on M2 it freed 13 (``_003565_``, ``_003566_``, ``_003935_``,
+``_003936_``, ``_056497_``, ``_056527_``, ``_056529_``, ``_056550_``, ``_056620_``,
+``_056621_``, ``_059062_``, ``_059063_``, ``net7093``) besides ``_056530_``.
 
 Spare cells
 -----------
