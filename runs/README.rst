@@ -252,15 +252,15 @@ macros aside). Commits are those of the RTL and flow that the run used.
      - 78,747 + 416 new + 741 spares
      - 11,217 um2 (cell area, sign-off)
    * - eco1-trial-6
-     - b812cde
-     - ECO 1 from the patch on; the route loop repeated itself after attempt 6 (a kept and released start net in turn) and was resumed at attempt 6 with the loop's new repeat rule
-     - not read
-     - not read
-     - not read
+     - b812cde, d681f25 (route resumed at attempt 6 under the repeat rule)
+     - ECO 1 from the patch on, to GDS; route in eight attempts; ``signoff run --record``: 28 passed, electrical and record failing only on pending rows no longer needed (rows removed, both then passed); ``make own-eco1``: all pass
+     - +15.34 (sign-off)
+     - 0.00
+     - +7.12 at FF (sign-off)
      - n/a
-     - see ``eco1.rst``
+     - 0 router markers; no new marker of the router's checker (169, against the start's 183); sign-off drc and routing passed
      - 78,747 + 412 new + 741 spares
-     - not read
+     - 11,217 um2 (cell area, sign-off)
 
 Slack in the full-pass, closure and release rows is sign-off's, from extracted parasitics at each corner.
 

@@ -427,6 +427,67 @@ within 300 nm on M2 it freed 13 (``_003565_``, ``_003566_``, ``_003935_``,
 ``_003936_``, ``_056497_``, ``_056527_``, ``_056529_``, ``_056550_``, ``_056620_``,
 ``_056621_``, ``_059062_``, ``_059063_``, ``net7093``) besides ``_056530_``.
 
+=========== ============================================ ==============================
+Attempt     Router (time of the attempt, peak)           Checker on the spliced database
+=========== ============================================ ==============================
+7           0 (18 min, 40.8 GB)                          174 markers, 5 new, a pair of
+                                                         routed nets on the M2 track at
+                                                         y = 37.99 um, x = 63.9 um;
+                                                         ``_006791_`` kept its wiring
+8           0 (16 min, 41.0 GB)                          169 markers, none new on a
+                                                         routed net
+=========== ============================================ ==============================
+
+The route ended in attempt 8, with 779 nets in its list (756 at the start, then the
+released start nets, less ``_006791_``, which kept its wiring). A minimum-width marker on the router's own
+patch (M3 at 62.57, 38.00 um, ``eco1_034886_``) was left to sign-off.
+
+Timing in the flow's view: the swap stage's entry had -66.4 ps of setup at SS; it made
+73 cells one flavour faster in two rounds and none slower, which left setup +15.34 ps
+at SS and hold +7.12 ps at FF by the stage's own closing report.
+
+``signoff run --record`` on the final database (``build/signoff/eco1_trial6``, 40 min at
+``-j 8``): 28 checks passed, among them frozen (0 changes to pins, pin order, outline,
+placement and clock tree), equiv, rtl, routing, drc, lvs, slack, clocks, constrained,
+power, ir, gatesim, mutants and coverage. electrical and record failed only because
+their pending rows were no longer needed; the record check wrote 21 figures of
+``shiprock_are_eco1`` to ``runs/signoff.csv``. With the pending list emptied, on the same
+database, ``signoff run --only electrical,record,lock`` passed electrical (13 of 13) and
+lock, its record check ending in error because electrical gives no figure, and
+``signoff run --only slack,record`` passed both (record 4 of 4 against the new rows).
+``make own-eco1`` on the same database passed every own check, each also failing on its
+bad input. The flow's ``pin_table`` target, run on the ECO's final database, wrote a
+``doc/pins.csv`` identical to the committed one, byte for byte.
+
+Release 1.1's bars on this database, against run release-1.1's figures:
+
+============================================ ================== ==================
+Bar                                          Release 1.1        Trial 6
+============================================ ================== ==================
+Setup at SS, func, at least +15 ps           +16.59             +15.34
+Hold, every corner and mode, at least +5 ps  +7.13 (FF)         +7.12 (FF)
+Full-load standard-cell power, at most       19.60 mW           19.63 mW
+19.80 mW
+Partial load, at most 53.0% of full          52.4%              52.4% (10.29 mW)
+Idle, at most 13.0% of full                  12.7%              12.7% (2.50 mW)
+Register skew, at most 80 ps, SS / FF        71.7 / 42.8        72.0 / 48.0
+Port registers from the mean, at most 47 ps  36.8               36.9
+Clock-pin slew at TT, at most 60 ps          38.4               41.4
+Flops behind a clock gate, at least 90%      96.7%              96.69% (9,632 of
+                                                                9,962)
+SLVT share, under 35%                        10.1%              10.13% (8,094 of
+                                                                79,900)
+Step cycles                                  197,240 / 67,192   197,240 / 67,192
+============================================ ================== ==================
+
+Sign-off's figures are setup and hold from its slack check, port registers and slew
+from its clocks check; power and gating from ``tests/power`` and
+``flow/check_targets.py``, and register skew from the clock report at SS and FF
+(``make own-eco1``). At FF the new flops are now the earliest sinks (244.2 ps, against
+249.3 ps for the earliest in run release-1.1), which makes the skew 48.0 ps. The
+gating figure leaves out the 114 spare flops, whose clocks are tied low; the SLVT share
+counts every standard cell, the 741 spares and 412 new cells among them (79,900).
+
 Spare cells
 -----------
 
@@ -458,16 +519,17 @@ flops are left out of the clock-gating and clock-tree figures and counted apart 
 Open after the trials
 ---------------------
 
-- Setup at SS: +14.44 ps by sign-off in trial 5, against the release's bar of +15 ps,
-  from new coupling to a leaf clock net; trial 6 keeps new wires two tracks clear of
-  every held clock net from M3 up.
-- The route loop takes several attempts of 17 to 40 minutes each (seven in trial 5),
-  most of each in the router's two passes over the whole block. The markers that the
-  router leaves out and its checker then finds lie mostly on the M2 to M4 tracks near
-  y = 38.0 um between x = 63 and 114 um; why has not been looked into.
-- The swap stage's own closing report disagrees with a fresh session on its database
-  (trial 5: -242.4 against +14.4 ps); the fresh session and sign-off agree.
+- Trial 6 meets every bar of release 1.2 on run release-1.1's database, but release 1.2
+  is the clean-checkout ``make signoff`` of the final commit (release 1.1 rebuilt and
+  signed off, then the ECO), ``signoff run --release`` and ``make handoff``, none of
+  which has been run. That run also gives this record the rebuild's comparison with run
+  release-1.1.
+- The route loop takes eight attempts of 16 to 40 minutes (trial 6), most of each in
+  the router's two passes over the whole block, which puts the ECO's part of ``make
+  signoff`` near three hours. The markers that the router leaves out and its checker
+  then finds lie mostly on the M2 to M4 tracks near y = 38.0 um between x = 63 and
+  114 um; why has not been looked into.
+- Setup at SS is +15.34 ps, 0.34 ps over the bar. The swap stage's closing report
+  disagreed with a fresh session in trial 5 (-242.4 against +14.4 ps), not in trial 6.
 - The chains' runs of new flops leave long detours (98 to 345 um of round trip) to keep
   the chains within five flops of each other (1,231 to 1,236).
-- The clean-checkout run of release 1.2, its rebuild's comparison with run
-  release-1.1, the record of ``shiprock_are_eco1`` and the hand-off have not been run.

@@ -22,21 +22,21 @@ from run release-1.1 (`runs/release-1.1.rst`), the column "Release 1.0" from run
 release-1.0 (`runs/release-1.0.rst`). Main after c3cc25e changes only documents and
 records.
 
-**ECO 1 (release 1.2) is in work and not signed off.** It adds ERR_INFO at 0x034 (which
-hypotheses were sent a token in error, the first error's kind and step) and ID version 2
-as a patch set in `eco/eco1` on release 1.1's routed database, with its own sign-off
-configuration, `signoff/shiprock_are_eco1.toml`. Trials of the ECO's stages run on run
-release-1.1's database (`runs/eco1.rst`). The first full run of the stages, trial 5
-(commit 3da2661), went through every sign-off check (`signoff run`, 25 passed): frozen,
-equiv, rtl, routing, drc, lvs, slack, clocks, power, gatesim, mutants and coverage passed
-(equiv, rtl and drc reported only that their pending rows were no longer needed). Two
-items stayed open: one scan input over the slew limit at SS (338 against 320 ps, at the
-end of a 154 um scan detour), and `runs/signoff.csv` has no row for the ECO yet. Setup at
-SS is +14.44 ps by sign-off, against the release's bar of +15 ps, because new wires
-coupled onto a leaf clock net. Trial 6 keeps new wires clear of every clock net and
-drives the scan detours with stronger buffers; its route loop went into a cycle at its
-sixth attempt, which the loop now breaks, and it has not ended. Release 1.1 below stays
-the signed-off block.
+**ECO 1 (release 1.2) is in work and not yet released.** It adds ERR_INFO at 0x034
+(which hypotheses were sent a token in error, the first error's kind and step) and ID
+version 2 as a patch set in `eco/eco1` on release 1.1's routed database, with its own
+sign-off configuration, `signoff/shiprock_are_eco1.toml`. Trials of the ECO's stages run
+on run release-1.1's database (`runs/eco1.rst`). Trial 6, the flow of this commit's
+`flow/eco1.mk`, met every bar set for release 1.2 there: `signoff run --record` passed 28
+checks (frozen with 0 changes, equiv, rtl, routing, drc, lvs, slack, clocks, power,
+gatesim, mutants, coverage among them), and electrical and record, which failed only on
+pending rows no longer needed, passed once the rows were removed. Setup at SS is
++15.34 ps, hold +7.12 ps at FF, register skew 72.0 and 48.0 ps at SS and FF, full-load
+power 19.63 mW with partial load at 52.4% and idle at 12.7%, and every own check of
+`make own-eco1` passed. `runs/signoff.csv` holds trial 6's figures for
+`shiprock_are_eco1`. Release 1.2 still needs its clean-checkout `make signoff` (release
+1.1 rebuilt, then the ECO, about six hours), `signoff run --release` and the hand-off.
+Release 1.1 below stays the signed-off block.
 
 Release 1.1 comes from a clock gate for the frame store's bank and byte selects, delay
 cells in the clock pads and in hold repair, port hold margins from measured correlation,
@@ -163,13 +163,11 @@ The run records in `runs/` give the causes.
 - The routed buffer ECO (`runs/eco-buffer.rst`) has not routed clean and is not part of
   `make signoff`. It was not tried again, since the threshold-swap stage meets release
   1.1's setup and hold bars.
-- ECO 1 (`runs/eco1.rst`): setup at SS is +14.44 ps in trial 5 against +15 ps, and one
-  scan input is over the slew limit there; trial 6, with the fixes for both, has not
-  finished its route. The route loop takes six or more attempts of 17 to 40 minutes,
-  and the markers that the router leaves out lie mostly on the tracks near y = 38.0 um,
-  which has not been looked into. The clean-checkout run of release 1.2 has not been
-  made, and `runs/signoff.csv` has no row for `shiprock_are_eco1`, so `make signoff`'s
-  ECO part fails its record check.
+- ECO 1 (`runs/eco1.rst`): the clean-checkout run of release 1.2, `--release` and its
+  hand-off have not been made, so trial 6's figures are not yet a release's. The route
+  loop takes eight attempts of 16 to 40 minutes, and the markers that the router leaves
+  out lie mostly on the tracks near y = 38.0 um, which has not been looked into. Setup at
+  SS is 0.34 ps over the bar.
 - ECO 1's spare flops lie up to 41.2 um from a point of the standard-cell area (the
   gates 19.4 um), and the library has no two-input mux for the spare groups.
 - The figures for the memories' timing and power rest on their typical-only views and
