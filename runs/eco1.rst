@@ -459,6 +459,10 @@ lock, its record check ending in error because electrical gives no figure, and
 bad input. The flow's ``pin_table`` target, run on the ECO's final database, wrote a
 ``doc/pins.csv`` identical to the committed one, byte for byte.
 
+.. figure:: eco1_layout.png
+
+   Trial 6's final GDS, drawn by ``flow/draw_gds.py`` with the kit's layer colours.
+
 Release 1.1's bars on this database, against run release-1.1's figures:
 
 ============================================ ================== ==================
