@@ -122,24 +122,51 @@ $(ECO_DIR)/5_spares.odb: $(ECO_DIR)/4_legal.odb $(FLOW_DIR)/eco1_spares.py | $(L
 # takes 17 to 40 minutes, most of it on the whole block's data; run
 # eco1-trial-5 needed seven.
 ROUTE_ATTEMPTS = 10
+# The checker runs with two gcell grids, the second moved by 1 um, and a
+# marker counts only where both give it (flow/eco1_route.py, new_markers):
+# the markers along its tiles' edges move with the grid.
 $(ECO_DIR)/start_check.rpt: $(START) $(FLOW_DIR)/eco1_check.tcl | $(LOG)
-	CHECK_DB=$< CHECK_REPORT=$@ $(OPENROAD) $(FLOW_DIR)/eco1_check.tcl 2>&1 | tee $(LOG)/start_check.log
+	CHECK_DB=$< CHECK_REPORT=$@ CHECK_GRID_OFFSET=0 $(OPENROAD) $(FLOW_DIR)/eco1_check.tcl 2>&1 | tee $(LOG)/start_check.log
 
-$(ECO_DIR)/6_route.odb: $(ECO_DIR)/5_spares.odb $(ECO_DIR)/start_check.rpt $(FLOW_DIR)/eco1_route.tcl $(FLOW_DIR)/eco1_guides.tcl $(FLOW_DIR)/eco1_global_route.tcl $(FLOW_DIR)/eco1_route.py $(FLOW_DIR)/eco1_check.tcl | $(LOG)
-	input=$<; nets=$(ECO_DIR)/5_route_nets.txt; seen=$$nets; work=$(ECO_DIR)/6_route_route; rm -f $@; \
+$(ECO_DIR)/start_check_second.rpt: $(START) $(FLOW_DIR)/eco1_check.tcl | $(LOG)
+	CHECK_DB=$< CHECK_REPORT=$@ CHECK_GRID_OFFSET=1 $(OPENROAD) $(FLOW_DIR)/eco1_check.tcl 2>&1 | tee $(LOG)/start_check_second.log
+
+# Detailed-route passes of an attempt
+# In runs eco1-trial-5 and eco1-trial-6, 10 of 15 attempts ended clean, each
+# by its seventh pass; the other 5 still had 1 to 14 violations at the 20th
+# pass and 1 to 5 at the last (the 61st to 63rd). The passes after the 20th
+# took 4 to 17 minutes an attempt and cleared none of them.
+export ECO1_DRT_END_ITER = 20
+
+# The held nets that the trials' closing route released in its first attempts
+# are released before the first attempt (eco/eco1/route_release.txt).
+ROUTE_RELEASE := $(ROOT)/eco/eco1/route_release.txt
+
+$(ECO_DIR)/6_route.odb: $(ECO_DIR)/5_spares.odb $(ROUTE_RELEASE) $(ECO_DIR)/start_check.rpt $(ECO_DIR)/start_check_second.rpt $(FLOW_DIR)/eco1_route.tcl $(FLOW_DIR)/eco1_guides.tcl $(FLOW_DIR)/eco1_global_route.tcl $(FLOW_DIR)/eco1_route.py $(FLOW_DIR)/eco1_check.tcl | $(LOG)
+	rm -f $@; \
+	$(ODB_PY) $(FLOW_DIR)/eco1_route.py prerelease $< $(ECO_DIR)/5_route_nets.txt $(ROUTE_RELEASE) \
+	  $(ECO_DIR)/6_release_0.odb $(ECO_DIR)/6_release_0.txt 2>&1 | tee $(LOG)/6_release_0.log; \
+	input=$(ECO_DIR)/6_release_0.odb; nets=$(ECO_DIR)/6_release_0.txt; seen=$$nets; work=$(ECO_DIR)/6_route_route; \
 	for attempt in $$(seq $(ROUTE_ATTEMPTS)); do \
-	  log=$(LOG)/6_route_$$attempt.log; rm -f $$work/drc.rpt $$work/routed.odb; \
-	  if STAGE_INPUT=$$input STAGE_OUTPUT=$@ ECO_NETS=$$nets $(OPENROAD) $(FLOW_DIR)/eco1_route.tcl > $$log 2>&1 && \
-	     $(ODB_PY) $(FLOW_DIR)/eco1_route.py splice $$input $$nets $$work/guides.txt $$work/routed.odb $@.tmp >> $$log 2>&1 && \
-	     rm -f $$work/drc.rpt && \
-	     CHECK_DB=$@.tmp CHECK_REPORT=$$work/drc.rpt $(OPENROAD) $(FLOW_DIR)/eco1_check.tcl >> $$log 2>&1 && \
-	     $(ODB_PY) $(FLOW_DIR)/eco1_route.py markers $$nets $$work/drc.rpt $(ECO_DIR)/start_check.rpt >> $$log 2>&1; then \
-	    mv $@.tmp $@; cp $$nets $(ECO_DIR)/6_route_nets.txt; grep "left to sign-off" $$log || true; \
-	    echo "routed in attempt $$attempt"; exit 0; fi; \
+	  log=$(LOG)/6_route_$$attempt.log; rm -f $$work/drc.rpt $$work/drc_second.rpt $$work/routed.odb; \
+	  if STAGE_INPUT=$$input STAGE_OUTPUT=$@ ECO_NETS=$$nets DRT_END_ITER=$(ECO1_DRT_END_ITER) \
+	       $(OPENROAD) $(FLOW_DIR)/eco1_route.tcl > $$log 2>&1; then \
+	    $(ODB_PY) $(FLOW_DIR)/eco1_route.py splice $$input $$nets $$work/guides.txt $$work/routed.odb $@.tmp >> $$log 2>&1 || exit 1; \
+	    rm -f $$work/drc.rpt; \
+	    CHECK_DB=$@.tmp CHECK_REPORT=$$work/drc.rpt CHECK_GRID_OFFSET=0 $(OPENROAD) $(FLOW_DIR)/eco1_check.tcl >> $$log 2>&1 || exit 1; \
+	    CHECK_DB=$@.tmp CHECK_REPORT=$$work/drc_second.rpt CHECK_GRID_OFFSET=1 $(OPENROAD) $(FLOW_DIR)/eco1_check.tcl >> $$log 2>&1 || exit 1; \
+	    if $(ODB_PY) $(FLOW_DIR)/eco1_route.py markers $$nets $$work/drc.rpt $(ECO_DIR)/start_check.rpt \
+	         $$work/drc_second.rpt $(ECO_DIR)/start_check_second.rpt >> $$log 2>&1; then \
+	      mv $@.tmp $@; cp $$nets $(ECO_DIR)/6_route_nets.txt; grep "grid\|left to sign-off" $$log || true; \
+	      echo "routed in attempt $$attempt"; exit 0; fi; \
+	    second="$$work/drc_second.rpt $(ECO_DIR)/start_check_second.rpt"; \
+	  else \
+	    second="- -"; \
+	  fi; \
 	  tail -3 $$log; rm -f $@.tmp; \
 	  test -f $$work/drc.rpt || exit 1; \
-	  $(ODB_PY) $(FLOW_DIR)/eco1_route.py release $$input $$nets $$work/drc.rpt $(ECO_DIR)/start_check.rpt $$work/routed.odb \
-	    $(ECO_DIR)/6_release_$$attempt.odb $(ECO_DIR)/6_release_$$attempt.txt "$$seen" 2>&1 | tee -a $$log; \
+	  $(ODB_PY) $(FLOW_DIR)/eco1_route.py release $$input $$nets $$work/drc.rpt $(ECO_DIR)/start_check.rpt $$second \
+	    $$work/routed.odb $(ECO_DIR)/6_release_$$attempt.odb $(ECO_DIR)/6_release_$$attempt.txt "$$seen" 2>&1 | tee -a $$log; \
 	  input=$(ECO_DIR)/6_release_$$attempt.odb; nets=$(ECO_DIR)/6_release_$$attempt.txt; seen="$$seen $$nets"; \
 	done; exit 1
 

@@ -462,29 +462,68 @@ def read_markers(drc_path):
 LEFT_TO_SIGNOFF = "violation type: Min Width"
 
 
-def new_markers(drc_path, names, baseline_path):
+# The checker works in tiles, and a wire on a track that runs along a tile's
+# edge gets markers from that edge alone. Run release-1.1's database had 126
+# of its 183 markers on the M2 track at y = 37.98 um; with the gcell grid
+# moved by 1 um, 122 of its 220 lay on the track at y = 10.98 um instead. Run
+# eco1-trial-6 chased such markers for five attempts (3 to 7), and its routed
+# database read 1 new marker with the first grid and 5 with the second, none
+# of them at the same place. The check is therefore run with both grids, and a
+# marker counts only where both runs give it, of the same kind at the same
+# place. A real violation that one grid's tile edge hides is missed here too;
+# sign-off's drc and routing checks stay the judges of the routed database.
+def new_in(drc_path, names, baseline_path):
     start = {(kind, place) for kind, place, _ in read_markers(baseline_path)}
     return [(kind, place, nets) for kind, place, nets in read_markers(drc_path)
             if (kind, place) not in start and nets & names]
+
+
+def new_markers(drc_path, names, baseline_path, second=None):
+    """New markers on routed nets; with second (report, baseline) of the other
+    grid, only those that it gives too."""
+    found = new_in(drc_path, names, baseline_path)
+    if second is None:
+        return found
+    other = {(kind, place) for kind, place, _ in new_in(second[0], names, second[1])}
+    return [marker for marker in found if marker[:2] in other]
 
 
 def own_patch(kind, nets):
     return kind == LEFT_TO_SIGNOFF and len(nets) == 1
 
 
-def marker_nets(drc_path, names, baseline_path):
-    return [nets for kind, place, nets in new_markers(drc_path, names, baseline_path) if not own_patch(kind, nets)]
+def marker_nets(drc_path, names, baseline_path, second=None):
+    return [nets for kind, place, nets in new_markers(drc_path, names, baseline_path, second)
+            if not own_patch(kind, nets)]
 
 
-def markers(nets_path, drc_path, baseline_path):
+def second_grid(drc_path, baseline_path):
+    """The other grid's report and baseline, or None for '-' (the router's own
+    report of a route that stopped with violations)."""
+    if drc_path == "-" and baseline_path == "-":
+        return None
+    if drc_path == "-" or baseline_path == "-":
+        fail("the second grid needs both its report and its baseline")
+    return drc_path, baseline_path
+
+
+def markers(nets_path, drc_path, baseline_path, drc_second, baseline_second):
     names = read_nets(nets_path)
-    for kind, place, nets in new_markers(drc_path, names, baseline_path):
+    second = second_grid(drc_second, baseline_second)
+    if second is None:
+        fail("the checker's verdict needs the second grid's report")
+    single = new_in(drc_path, names, baseline_path)
+    both = new_markers(drc_path, names, baseline_path, second)
+    print(f"{len(single)} new markers on the routed nets with the first grid, "
+          f"{len(new_in(second[0], names, second[1]))} with the second, {len(both)} with both", flush=True)
+    for kind, place, nets in both:
         if own_patch(kind, nets):
             print(f"  left to sign-off: {kind} at {place} on {' '.join(sorted(nets))}", flush=True)
-    found = marker_nets(drc_path, names, baseline_path)
+    found = marker_nets(drc_path, names, baseline_path, second)
     if found:
-        fail(f"{len(found)} new markers in {drc_path} on the routed nets")
-    print(f"no new marker in {drc_path} on the routed nets, apart from any left to sign-off above", flush=True)
+        fail(f"{len(found)} new markers in {drc_path} on the routed nets, given by both grids")
+    print(f"no new marker in {drc_path} on the routed nets that both grids give, apart from any left to "
+          f"sign-off above", flush=True)
 
 
 # A router's marker against an obstruction names no net. The held nets with a
@@ -536,16 +575,17 @@ class Everywhere:
 WIDEN_NEAR = 300  # database units (nm), about eight M2 tracks
 
 
-def release(patched, nets_path, drc_path, baseline_path, routed, output, nets_output, earlier):
+def release(patched, nets_path, drc_path, baseline_path, drc_second, baseline_second, routed, output, nets_output,
+            earlier):
     names = read_nets(nets_path)
+    second = second_grid(drc_second, baseline_second)
     seen = [read_nets(path) for path in earlier.split()]
     db, block = read_block(patched)
-    named = set().union(*marker_nets(drc_path, names, baseline_path))
-    start = {(kind, place) for kind, place, _ in read_markers(baseline_path)}
+    named = set().union(*marker_nets(drc_path, names, baseline_path, second))
     boxes = None
     pairs = []
-    for kind, place, nets in read_markers(drc_path):
-        if (kind, place) not in start and nets & names and not nets - names and not own_patch(kind, nets):
+    for kind, place, nets in new_markers(drc_path, names, baseline_path, second):
+        if not nets - names and not own_patch(kind, nets):
             layer, box = marker_place(place)
             boxes = boxes or held_boxes(block, names)
             found = nets_at(boxes, layer, box)
@@ -564,7 +604,7 @@ def release(patched, nets_path, drc_path, baseline_path, routed, output, nets_ou
     if (names | set(held)) - set(kept) in seen:
         boxes = boxes or held_boxes(block, names)
         near = set()
-        for kind, place, nets in new_markers(drc_path, names, baseline_path):
+        for kind, place, nets in new_markers(drc_path, names, baseline_path, second):
             if own_patch(kind, nets):
                 continue
             layer, box = marker_place(place)
@@ -601,12 +641,35 @@ def release(patched, nets_path, drc_path, baseline_path, routed, output, nets_ou
         print(f"released {len(held)} held nets named by the markers: {' '.join(held)}", flush=True)
 
 
+# Held nets released from the start
+# The route that closed in the trials released some held nets, whose wiring
+# blocked the new nets, in its first attempts (eco/eco1/route_release.txt). The
+# stage releases them before its first attempt, which then starts from what
+# the trial's closing attempt started from: the spared database without those
+# nets' wiring, and the listed nets with them.
+def prerelease(patched, nets_path, release_path, output, nets_output):
+    names = read_nets(nets_path)
+    extra = read_nets(release_path)
+    db, block = read_block(patched)
+    for name in sorted(extra):
+        net = block.findNet(name)
+        if net is None or net.isSpecial() or net.getWire() is None or name in names:
+            fail(f"{name} of {release_path} is not a held, routed signal net of {patched}")
+        odb.dbWire_destroy(net.getWire())
+    with open(nets_output, "w") as listing:
+        listing.write("".join(f"{name}\n" for name in sorted(names | extra)))
+    odb.write_db(db, output)
+    print(f"released {len(extra)} held nets before the first attempt: {' '.join(sorted(extra))}", flush=True)
+
+
 USAGE = {
     "hold": "PATCHED.odb NETS GUIDES HELD.def",
     "splice": "PATCHED.odb NETS GUIDES ROUTED.odb OUTPUT.odb",
     "check": "PATCHED.odb NETS OUTPUT.odb",
-    "release": "PATCHED.odb NETS DRC.rpt START.rpt ROUTED.odb OUTPUT.odb OUTPUT_NETS EARLIER_NETS",
-    "markers": "NETS DRC.rpt START.rpt",
+    "release": "PATCHED.odb NETS DRC.rpt START.rpt DRC_SECOND.rpt|- START_SECOND.rpt|- ROUTED.odb OUTPUT.odb "
+               "OUTPUT_NETS EARLIER_NETS",
+    "markers": "NETS DRC.rpt START.rpt DRC_SECOND.rpt START_SECOND.rpt",
+    "prerelease": "PATCHED.odb NETS RELEASE_LIST OUTPUT.odb OUTPUT_NETS",
 }
 
 
@@ -622,6 +685,8 @@ def main():
         release(*arguments)
     elif command == "markers":
         markers(*arguments)
+    elif command == "prerelease":
+        prerelease(*arguments)
     else:
         patched, nets_path, output = arguments
         check(read_block(patched)[1], read_nets(nets_path), read_block(output)[1])
