@@ -110,10 +110,19 @@ own-eco1:
 
 # full rebuild to GDS of release 1.1 and ECO 1, the hand-off views, every
 # sign-off check and the own checks of both
+# Each design's own checks run beside its sign-off, which reads only the final
+# database and GDS, and print their log once both have ended. The ECO's stages
+# start after both, since its route alone takes about 41 GB at 8 threads.
 signoff:
 	$(FLOW) all views
-	status=0; $(SIGNOFF) || status=$$?; $(MAKE) -k own || status=1; \
-	$(MAKE) eco1 || status=1; $(SIGNOFF_ECO1) || status=1; $(MAKE) -k own-eco1 || status=1; exit $$status
+	mkdir -p build/eco1
+	status=0; \
+	$(MAKE) -k own > build/own.log 2>&1 & own=$$!; \
+	$(SIGNOFF) || status=$$?; wait $$own || status=1; cat build/own.log; \
+	$(MAKE) eco1 || status=1; \
+	$(MAKE) -k own-eco1 > build/eco1/own.log 2>&1 & own=$$!; \
+	$(SIGNOFF_ECO1) || status=1; wait $$own || status=1; cat build/eco1/own.log; \
+	exit $$status
 
 # Hand-off to chip integration from ECO 1's final database: GDS, LEF, Liberty and
 # SPEF at SS and FF, netlist, the SDC of each mode, pin list, scan chains and
