@@ -387,5 +387,9 @@ Bench runs are named as in the verification document.
        nets' grown by two tracks from M3 up, so that new wires add no coupling to
        the tree) and as special wiring elsewhere. Their wires are copied into the
        patched database, and held nets that the router or its checker marks are
-       released into the next attempt.
-     - Route trials in ``runs/eco1.rst``, and the bars of the clean-checkout run
+       released into the next attempt; a checker marker counts only where two
+       gcell grids, 1 um apart, both give it, since the checker marks its own tile
+       edges. The held nets that trial 7's loop released are released before the
+       first attempt, which then routes as trial 7's closing attempt did.
+     - Route trials in ``runs/eco1.rst``, ``tests/test_eco1_markers.py``, and the bars
+       of the clean-checkout run

@@ -261,6 +261,16 @@ macros aside). Commits are those of the RTL and flow that the run used.
      - 0 router markers; no new marker of the router's checker (169, against the start's 183); sign-off drc and routing passed
      - 78,747 + 412 new + 741 spares
      - 11,217 um2 (cell area, sign-off)
+   * - eco1-trial-7
+     - this commit's route stage on trial 6's earlier stages (route loop run before the pre-release list existed; the list's one-attempt route then gave the same DEF)
+     - ECO 1 route, checker with two grids and 20 router passes, four attempts, to GDS; ``signoff run --record``: ``SIGNOFF PASS``, 29 passed; ``make own-eco1``: all pass
+     - +15.55 (sign-off)
+     - 0.00
+     - +7.12 at FF (sign-off)
+     - n/a
+     - 0 router markers; no new marker that both checker grids give (3 and 5 new, each on a tile edge of its grid); sign-off drc and routing passed
+     - 78,747 + 412 new + 741 spares
+     - 11,217 um2 (cell area, sign-off)
 
 Slack in the full-pass, closure and release rows is sign-off's, from extracted parasitics at each corner.
 

@@ -67,9 +67,14 @@ The stages
        it stays special wiring elsewhere. The router checks corner spacing and
        end-of-line keep-out against obstructions but not against special wiring
        (trial 3). The listed nets' wires are copied into the patched database, which
-       the router's checker then reads with every net ordinary. Held nets that new
-       markers name or touch, the router's or the checker's, are released and routed
-       in the next attempt, up to ten.
+       the router's checker then reads with every net ordinary, once with a 2 um gcell
+       grid from the die's corner and once with that grid moved by 1 um; a new marker
+       counts only where both readings give it (trial 7). Held nets that new markers
+       name or touch, the router's or the checker's, are released and routed in the
+       next attempt, up to ten, and each attempt's router stops after 20 passes. The
+       seven held nets that trial 7's loop released (``eco/eco1/route_release.txt``)
+       are released before the first attempt, which then starts from what trial 7's
+       closing attempt started from.
    * - ``7_timing.odb``
      - ``flow/eco1_timing.tcl``. The frozen flow's threshold swaps of data cells (18 ps
        setup, 7 ps hold) on the flow's extraction, without its clock-cell swaps.
@@ -459,10 +464,6 @@ lock, its record check ending in error because electrical gives no figure, and
 bad input. The flow's ``pin_table`` target, run on the ECO's final database, wrote a
 ``doc/pins.csv`` identical to the committed one, byte for byte.
 
-.. figure:: eco1_layout.png
-
-   Trial 6's final GDS, drawn by ``flow/draw_gds.py`` with the kit's layer colours.
-
 Release 1.1's bars on this database, against run release-1.1's figures:
 
 ============================================ ================== ==================
@@ -491,6 +492,110 @@ from its clocks check; power and gating from ``tests/power`` and
 249.3 ps for the earliest in run release-1.1), which makes the skew 48.0 ps. The
 gating figure leaves out the 114 spare flops, whose clocks are tied low; the SLVT share
 counts every standard cell, the 741 spares and 412 new cells among them (79,900).
+
+Trial eco1-trial-7
+------------------
+
+Trial 6's loop spent attempts 3 to 7 on markers that come from the checker's tiles,
+not from the layout. ``flow/eco1_check.tcl`` gives the checker a 2 um gcell grid from
+the die's corner. With it, 126 of the start database's 183 markers lie on the M2 track
+at y = 37.98 um, and the new markers that trial 6's attempts 3 to 7 printed lay on that
+track or on M3 and M4 next to y = 38.0 um, all but one on M5 at x = 79.97 um. With the grid moved by 1 um, the start reads 220
+markers, 122 of them on the M2 track at y = 10.98 um and none on the one at 37.98 um;
+trial 6's routed database then reads 5 new markers, all on M3 at x = 136.98 to
+137.02 um, and the one new marker of the first grid is not among them. The markers
+follow the grid. The loop now checks each attempt with both grids, and a new marker
+counts only where both give it, of the same kind at the same place
+(``tests/test_eco1_markers.py``, whose cases in ``tests/cases/eco1_markers`` include a
+marker given by both, which fails the route). A real violation that a tile edge of one
+grid hides is missed too; sign-off's drc and routing checks stay the judges.
+
+Each attempt's router now also stops after 20 passes. In trials 5 and 6, the 10
+attempts that ended clean did so by their seventh pass, and the other 5 still had 1 to
+14 violations at the 20th pass and 1 to 5 at their last, the passes after the 20th
+taking 4 to 17 minutes an attempt.
+
+Trial 7 ran the route stage with both changes on trial 6's patch, repair, legal and
+spare stages, which had not changed, at 8 threads; the two checks of the start took a
+minute each.
+
+=========== ============================================ ==============================
+Attempt     Router (time of the attempt, peak)           Checker on the spliced database
+=========== ============================================ ==============================
+1           14 violations at the 20th pass (20 min,      not reached; released
+            42.0 GB for the machine)                     ``net12570``, ``net7826``,
+                                                         ``net7831``, ``net8018``,
+                                                         ``net8021``
+2           10 against ``net8020`` (16 min)              not reached; released
+3           1 against ``net8280`` (15 min)               not reached; released
+4           0 at the 7th pass (15 min with both          first grid 171 markers, 3 new
+            checks)                                      (on M3 at y = 38.01 um, a
+                                                         minimum-width patch among
+                                                         them); second grid 225, 5 new
+                                                         (on M3 at x = 136.98 to
+                                                         137.02 um); none given by both
+=========== ============================================ ==============================
+
+The route took 66 minutes against about 3 h 40 min for trial 6's eight attempts, and
+routed 763 nets, the 756 listed at the start and the 7 released held nets (trial 6:
+779, with 24 released held nets and one listed net that kept an attempt's wiring).
+Attempt 1's passes match trial 6's attempt 1 pass for pass up to the 20th, where trial
+6 went on to its 62nd.
+
+The 7 released nets are listed in ``eco/eco1/route_release.txt``, and the route stage
+now releases them before its first attempt. Run from trial 7's spare stage with that
+list, the stage routed in its first attempt, in 14 min 50 s at 41.8 GB: its held and
+special DEFs and its guides were byte-equal to those of trial 7's attempt 4, the DEF of
+its routed database byte-equal to that of trial 7's (the ``.odb`` files differ in their
+bytes), and its extraction equal to trial 7's but for the date line. So the committed
+flow's route stage gives trial 7's routed database, in one attempt; the stages after it
+were not run again on that copy.
+
+Timing in the flow's view: the swap stage's entry had -73.4 ps of setup at SS; it made
+88 cells one flavour faster in two rounds and none slower, which left setup +15.54 ps
+at SS and hold +7.12 ps at FF by the stage's own closing report.
+
+``signoff run --record`` on the final database (``build/signoff/eco1_trial7``, 40 min at
+``-j 8``, with ``make own-eco1`` beside it, 30 min; the machine's memory peaked at
+34.2 GB while a sign-off run of release 1.1's database, started by mistake, ran beside
+them for half an hour): ``SIGNOFF PASS``, 29
+checks passed, record not applicable since it wrote the 21 figures of
+``shiprock_are_eco1`` to ``runs/signoff.csv``. Frozen gave 0 changes to pins, pin order,
+outline, placement and clock tree; the worst slew is 287.8 ps at SS (``_093311_/B2``,
+against 320 ps), and at TT and FF a new flop's scan input (``u_regs.err_hyp[6]``, 264.1
+ps at TT). Setup, power and wire length moved from trial 6's rows (+15.336 to +15.545
+ps, 63.7157 to 63.7161 mW, 582,620 to 582,608 um); the other 18 figures are the same. ``make own-eco1`` passed every own check, each also
+failing on its bad input, and the flow's ``pin_table`` on this database wrote a
+``doc/pins.csv`` identical to the committed one.
+
+.. figure:: eco1_layout.png
+
+   Trial 7's final GDS, drawn by ``flow/draw_gds.py`` with the kit's layer colours.
+
+Release 1.1's bars on this database, against run release-1.1's figures and trial 6's:
+
+============================================ ============ ============ ==================
+Bar                                          Release 1.1  Trial 6      Trial 7
+============================================ ============ ============ ==================
+Setup at SS, func, at least +15 ps           +16.59       +15.34       +15.55
+Hold, every corner and mode, at least +5 ps  +7.13 (FF)   +7.12 (FF)   +7.12 (FF)
+Full-load standard-cell power, at most       19.60 mW     19.63 mW     19.63 mW
+19.80 mW
+Partial load, at most 53.0% of full          52.4%        52.4%        52.4% (10.29 mW)
+Idle, at most 13.0% of full                  12.7%        12.7%        12.7% (2.50 mW)
+Register skew, at most 80 ps, SS / FF        71.7 / 42.8  72.0 / 48.0  72.1 / 47.9
+Port registers from the mean, at most 47 ps  36.8         36.9         36.9
+Clock-pin slew at TT, at most 60 ps          38.4         41.4         41.8
+Flops behind a clock gate, at least 90%      96.7%        96.69%       96.69% (9,632 of
+                                                                       9,962)
+SLVT share, under 35%                        10.1%        10.13%       10.14% (8,100 of
+                                                                       79,900)
+Step cycles                                  197,240 /    197,240 /    197,240 / 67,192
+                                             67,192       67,192
+============================================ ============ ============ ==================
+
+The figures come from the same checks as trial 6's. Trial 7's swap stage made 88 cells
+faster against trial 6's 73, which puts 6 more cells on SLVT.
 
 Spare cells
 -----------
@@ -523,17 +628,19 @@ flops are left out of the clock-gating and clock-tree figures and counted apart 
 Open after the trials
 ---------------------
 
-- Trial 6 meets every bar of release 1.2 on run release-1.1's database, but release 1.2
+- Trial 7 meets every bar of release 1.2 on run release-1.1's database, but release 1.2
   is the clean-checkout ``make signoff`` of the final commit (release 1.1 rebuilt and
   signed off, then the ECO), ``signoff run --release`` and ``make handoff``, none of
   which has been run. That run also gives this record the rebuild's comparison with run
   release-1.1.
-- The route loop takes eight attempts of 16 to 40 minutes (trial 6), most of each in
-  the router's two passes over the whole block, which puts the ECO's part of ``make
-  signoff`` near three hours. The markers that the router leaves out and its checker
-  then finds lie mostly on the M2 to M4 tracks near y = 38.0 um between x = 63 and
-  114 um; why has not been looked into.
-- Setup at SS is +15.34 ps, 0.34 ps over the bar. The swap stage's closing report
-  disagreed with a fresh session in trial 5 (-242.4 against +14.4 ps), not in trial 6.
+- The route's first attempt now routes what trial 7 routed only if the rebuilt start
+  equals run release-1.1's database: the released nets are named as that database names
+  them, and the stage stops if one is missing. Attempts after the first, if any, go on
+  releasing nets as before, and their result has not been signed off.
+- The checker's markers are counted where two grids agree, so a real violation on a tile
+  edge of one grid is missed; sign-off's drc and routing checks passed trials 6 and 7.
+- Setup at SS is +15.55 ps, 0.55 ps over the bar. The swap stage's closing report
+  disagreed with a fresh session in trial 5 (-242.4 against +14.4 ps), not in trials 6
+  and 7.
 - The chains' runs of new flops leave long detours (98 to 345 um of round trip) to keep
   the chains within five flops of each other (1,231 to 1,236).

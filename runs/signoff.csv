@@ -34,10 +34,10 @@ shiprock_are_eco1,exceptions,14
 shiprock_are_eco1,hold_slack_ns,0.007124
 shiprock_are_eco1,max_delays_ns,0.943
 shiprock_are_eco1,period_ns,0.943
-shiprock_are_eco1,power_mw,63.7157
-shiprock_are_eco1,setup_slack_ns,0.015336
+shiprock_are_eco1,power_mw,63.7161
+shiprock_are_eco1,setup_slack_ns,0.015545
 shiprock_are_eco1,short_step_cycles_at_4_rows,67192
 shiprock_are_eco1,step_cycles_at_4_rows,197240
 shiprock_are_eco1,synth_cells,73546
 shiprock_are_eco1,timed_endpoints,46161
-shiprock_are_eco1,wire_length_um,582620
+shiprock_are_eco1,wire_length_um,582608

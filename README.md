@@ -26,16 +26,18 @@ records.
 (which hypotheses were sent a token in error, the first error's kind and step) and ID
 version 2 as a patch set in `eco/eco1` on release 1.1's routed database, with its own
 sign-off configuration, `signoff/shiprock_are_eco1.toml`. Trials of the ECO's stages run
-on run release-1.1's database (`runs/eco1.rst`). Trial 6, the flow of this commit's
-`flow/eco1.mk`, met every bar set for release 1.2 there: `signoff run --record` passed 28
-checks (frozen with 0 changes, equiv, rtl, routing, drc, lvs, slack, clocks, power,
-gatesim, mutants, coverage among them), and electrical and record, which failed only on
-pending rows no longer needed, passed once the rows were removed. Setup at SS is
-+15.34 ps, hold +7.12 ps at FF, register skew 72.0 and 48.0 ps at SS and FF, full-load
-power 19.63 mW with partial load at 52.4% and idle at 12.7%, and every own check of
-`make own-eco1` passed. `runs/signoff.csv` holds trial 6's figures for
-`shiprock_are_eco1`. Release 1.2 still needs its clean-checkout `make signoff` (release
-1.1 rebuilt, then the ECO, about six hours), `signoff run --release` and the hand-off.
+on run release-1.1's database (`runs/eco1.rst`). Trial 7 ran this commit's route loop
+before its list of nets to release first existed; with the list, the route stage alone
+gave the same routed DEF and extraction in one attempt. Trial 7 met every bar set for
+release 1.2 there: `signoff run --record` ended `SIGNOFF PASS` (29
+passed, frozen with 0 changes, equiv, rtl, routing, drc, lvs, slack, clocks,
+electrical, power, gatesim, mutants and coverage among them). Setup at SS is +15.55 ps,
+hold +7.12 ps at FF, register skew 72.1 and 47.9 ps at SS and FF, full-load power
+19.63 mW with partial load at 52.4% and idle at 12.7%, and every own check of `make
+own-eco1` passed. `runs/signoff.csv` holds trial 7's figures for `shiprock_are_eco1`.
+Release 1.2 still needs its clean-checkout `make signoff` (release 1.1 rebuilt, then
+the ECO; about three and a half hours by the stages' times), `signoff run --release`
+and the hand-off.
 Release 1.1 below stays the signed-off block.
 
 Release 1.1 comes from a clock gate for the frame store's bank and byte selects, delay
@@ -132,7 +134,11 @@ flow: `make eco1-src` applies the patches in `eco/eco1` to a copy of the sources
 changed nets alone, threshold swaps, fill and GDS) into `build/eco1/flow`, eight
 threads each, before the frozen flow's views of that database. `make own-eco1` runs the
 own checks on it. `make signoff` runs all of release 1.1's part first, then the ECO,
-`signoff run signoff/shiprock_are_eco1.toml` and the ECO's own checks.
+`signoff run signoff/shiprock_are_eco1.toml` and the ECO's own checks; each design's own
+checks run beside its sign-off, and the ECO's stages start once both have ended. In run
+eco1-trial-7 the route stage's loop took 66 minutes in four attempts; with the held nets
+that it released now released before the first attempt, the stage took 15 minutes from
+the same spare stage and routed the same wires (`runs/eco1.rst`).
 
 `make handoff RUN=name`, run after `make signoff`, collects the hand-off of ECO 1's
 database under `build/handoff`: GDS, LEF, the netlist, SPEF at SS and FF, a max and a min timing model
@@ -164,10 +170,12 @@ The run records in `runs/` give the causes.
   `make signoff`. It was not tried again, since the threshold-swap stage meets release
   1.1's setup and hold bars.
 - ECO 1 (`runs/eco1.rst`): the clean-checkout run of release 1.2, `--release` and its
-  hand-off have not been made, so trial 6's figures are not yet a release's. The route
-  loop takes eight attempts of 16 to 40 minutes, and the markers that the router leaves
-  out lie mostly on the tracks near y = 38.0 um, which has not been looked into. Setup at
-  SS is 0.34 ps over the bar.
+  hand-off have not been made, so trial 7's figures are not yet a release's. The route
+  stage releases seven held nets by name before its first attempt, as trial 7's loop did
+  in three; a rebuild that names them otherwise stops the stage. The route loop's checker
+  counts a marker only where two gcell grids agree, since it marks its own tile edges, so
+  a real violation on one grid's edge is left to sign-off's drc and routing checks.
+  Setup at SS is 0.55 ps over the bar.
 - ECO 1's spare flops lie up to 41.2 um from a point of the standard-cell area (the
   gates 19.4 um), and the library has no two-input mux for the spare groups.
 - The figures for the memories' timing and power rest on their typical-only views and
