@@ -6,13 +6,19 @@ from pathlib import Path
 
 import pytest
 
-ROOT = Path(__file__).resolve().parents[1]
-CASES = ROOT / "tests" / "cases" / "eco1_markers"
+HERE = Path(__file__).absolute().parent
+CASES = HERE / "cases" / "eco1_markers"
+# The flow's script lies in the repository's flow/. `make eco1-ci` also runs
+# this file from the patched copy under build/eco1/src, so the script is
+# looked for in each folder above this one.
+FLOW = next((folder / "flow" for folder in HERE.parents if (folder / "flow" / "eco1_route.py").is_file()), None)
+if FLOW is None:
+    raise ImportError(f"flow/eco1_route.py is in no folder above {HERE}")
 
 # The module reads databases through OpenROAD's odb, which the marker rule
 # does not use; a stand-in lets it load under plain Python.
 sys.modules.setdefault("odb", types.SimpleNamespace(dbWireDecoder=object))
-sys.path.insert(0, str(ROOT / "flow"))
+sys.path.insert(0, str(FLOW))
 import eco1_route  # noqa: E402
 
 
