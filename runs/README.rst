@@ -262,7 +262,7 @@ macros aside). Commits are those of the RTL and flow that the run used.
      - 78,747 + 412 new + 741 spares
      - 11,217 um2 (cell area, sign-off)
    * - eco1-trial-7
-     - this commit's route stage on trial 6's earlier stages (route loop run before the pre-release list existed; the list's one-attempt route then gave the same DEF)
+     - 03aa230's route stage without ``eco/eco1/route_release.txt``, on trial 6's earlier stages; with the list, the same stage gave the same DEF in one attempt
      - ECO 1 route, checker with two grids and 20 router passes, four attempts, to GDS; ``signoff run --record``: ``SIGNOFF PASS``, 29 passed; ``make own-eco1``: all pass
      - +15.55 (sign-off)
      - 0.00
@@ -271,6 +271,16 @@ macros aside). Commits are those of the RTL and flow that the run used.
      - 0 router markers; no new marker that both checker grids give (3 and 5 new, each on a tile edge of its grid); sign-off drc and routing passed
      - 78,747 + 412 new + 741 spares
      - 11,217 um2 (cell area, sign-off)
+   * - release-1.2-rehearsal
+     - ea5877f, clean checkout
+     - ``make signoff``: release 1.1 rebuilt and signed off (``SIGNOFF PASS``, record 23 of 23, own checks all pass), then ECO 1 routed in its first attempt with the same DEF as eco1-trial-7; ECO sign-off ``SIGNOFF PASS``, 29 passed, record 23 of 23 against eco1-trial-7; ``make own-eco1``: all pass; 3 h 14 min
+     - +15.55 (ECO, flow's closing report); +16.59 (rebuild, sign-off)
+     - 0.00
+     - +7.12 at FF (ECO, flow's closing report); +7.13 at FF (rebuild, sign-off)
+     - n/a
+     - 0 router markers; no new marker that both checker grids give
+     - 78,747 (rebuild); 78,747 + 412 new + 741 spares (ECO)
+     - 11,080 um2 (rebuild, sign-off)
 
 Slack in the full-pass, closure and release rows is sign-off's, from extracted parasitics at each corner.
 

@@ -597,6 +597,65 @@ Step cycles                                  197,240 /    197,240 /    197,240 /
 The figures come from the same checks as trial 6's. Trial 7's swap stage made 88 cells
 faster against trial 6's 73, which puts 6 more cells on SLVT.
 
+Clean-checkout rehearsal (run release-1.2-rehearsal)
+---------------------------------------------------
+
+A clean clone of ea5877f (trial 7's flow and records) ran ``make signoff`` at
+``JOBS=8``, with ``build/`` linked to an empty folder under ``/var/cache`` and an empty
+``HOME``, from 20:32; CI ran beside it for its first 15 minutes. It is a rehearsal, not
+the release run: the clone lay outside the folder that holds the locked limits, so
+sign-off's lock check had nothing to compare (not applicable), and the session ended
+before ``--release`` and the hand-off could follow. ``make signoff`` ended with exit 0
+after 3 h 14 min (11,654 s).
+
+========================================= ========== ====================================
+Stage                                     Ended      Figures
+========================================= ========== ====================================
+Release 1.1's flow and views              21:59      87 min; 2,117 and 83 hold cells and
+                                                     register skew 71.68 ps after 20
+                                                     clock swaps, as in run release-1.1
+Sign-off of ``shiprock_are``, with        22:31      ``SIGNOFF PASS``, 28 passed (lock,
+``make own`` beside it                               frozen, antenna, rebuilt, levels,
+                                                     faults not applicable); record 23
+                                                     of 23 against run release-1.1's
+                                                     figures; every own check passed
+ECO synthesis to spare cells              22:40      the patch's cells and nets, the
+                                                     repair's, the spares' and the scan
+                                                     chains equal to trial 7's, file
+                                                     for file
+Both checks of the start                  22:42
+Route                                     23:01      the seven nets released, routed in
+                                                     attempt 1 (3 new markers with the
+                                                     first grid, 5 with the second, 0
+                                                     with both); routed DEF byte-equal
+                                                     to trial 7's
+Swap stage, fill, GDS and views           23:09      entry -73.42 ps, then +15.54 ps
+                                                     setup at SS and +7.12 ps hold, as
+                                                     in trial 7
+ECO sign-off and ``make own-eco1``        23:47      ``SIGNOFF PASS``, 29 passed (lock,
+                                                     antenna, rebuilt, levels, faults not
+                                                     applicable); record 23 of 23
+                                                     against trial 7's figures; every
+                                                     own check passed, with trial 7's
+                                                     skew and power
+========================================= ========== ====================================
+
+The rebuild against run release-1.1, from the rehearsal's sign-off of ``shiprock_are``
+and its own checks: 78,747 placed cells (78,747), setup +16.59 ps at SS (+16.59), hold
++18.31 / +11.51 / +7.13 ps at SS / TT / FF (the same), die 316.332 x 159.840 um and
+die area 50,562.5 um2 (the same), standard-cell area 11,080.1 um2, wire length
+569,041 um and block power 63.69 mW (the same to the record's six digits),
+standard-cell power 19.601 mW at full load with partial load at 52.410% and idle at
+12.715% (19.60 mW, 52.41% and 12.71% in run release-1.1's record), register skew 71.7 / 42.8 ps at SS / FF by the
+clock report (the same), port registers 36.8 ps from the mean at SS (36.8) and
+clock-pin slew 38.4 ps at TT (38.4). The pin list written from the rebuilt database is
+byte-equal to ``doc/pins.csv``. Setup at TT and FF read +179.0 and +246.2 ps here,
+against +162 and +210 ps in ``runs/release-1.1.rst``; the record check compares only
+the SS figure, and trials 1 to 7 on run release-1.1's own database read 178 to 179 and
+244 to 246 ps with the same sign-off command (1.6d), so the difference lies in the
+earlier reading, which has not been traced. The release run is to give this
+comparison again.
+
 Spare cells
 -----------
 

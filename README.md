@@ -35,9 +35,12 @@ electrical, power, gatesim, mutants and coverage among them). Setup at SS is +15
 hold +7.12 ps at FF, register skew 72.1 and 47.9 ps at SS and FF, full-load power
 19.63 mW with partial load at 52.4% and idle at 12.7%, and every own check of `make
 own-eco1` passed. `runs/signoff.csv` holds trial 7's figures for `shiprock_are_eco1`.
-Release 1.2 still needs its clean-checkout `make signoff` (release 1.1 rebuilt, then
-the ECO; about three and a half hours by the stages' times), `signoff run --release`
-and the hand-off.
+A clean-checkout rehearsal of that flow (run release-1.2-rehearsal, `runs/eco1.rst`)
+rebuilt release 1.1 to run release-1.1's figures (`SIGNOFF PASS`, record 23 of 23, the
+same placed cells, slack, skew, power, pins and outline) and routed the ECO in its first
+attempt to trial 7's wiring, then signed it off (`SIGNOFF PASS`, record 23 of 23 against
+trial 7's figures, every own check passing); its `make signoff` took 3 h 14 min. Release 1.2 still needs its own
+clean-checkout `make signoff`, `signoff run --release` and the hand-off.
 Release 1.1 below stays the signed-off block.
 
 Release 1.1 comes from a clock gate for the frame store's bank and byte selects, delay
