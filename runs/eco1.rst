@@ -649,12 +649,15 @@ standard-cell power 19.601 mW at full load with partial load at 52.410% and idle
 12.715% (19.60 mW, 52.41% and 12.71% in run release-1.1's record), register skew 71.7 / 42.8 ps at SS / FF by the
 clock report (the same), port registers 36.8 ps from the mean at SS (36.8) and
 clock-pin slew 38.4 ps at TT (38.4). The pin list written from the rebuilt database is
-byte-equal to ``doc/pins.csv``. Setup at TT and FF read +179.0 and +246.2 ps here,
-against +162 and +210 ps in ``runs/release-1.1.rst``; the record check compares only
-the SS figure, and trials 1 to 7 on run release-1.1's own database read 178 to 179 and
-244 to 246 ps with the same sign-off command (1.6d), so the difference lies in the
-earlier reading, which has not been traced. The release run is to give this
-comparison again.
+byte-equal to ``doc/pins.csv``. Setup at TT and FF read +179.0 and +246.2 ps in that
+run's slack items for register inputs (``setup/func/TT`` and ``setup/func/FF``), against
++162 and +210 ps in ``runs/release-1.1.rst``. The two are different items of the same
+report: sign-off's figures ``setup_slack_func_TT_ns`` and ``setup_slack_func_FF_ns``
+take the worst of the register-input and the output-port items, and at TT and FF an output
+port is the worse (``scan_out[7]`` at TT, ``score_valid`` at FF, items
+``output_setup``). Run release-1.1's own
+``report.json`` gives both: +179.0 and +246.2 ps on register inputs, +162.1 and
++210.3 ps as figures. Tables here and in the release records give the figures.
 
 Spare cells
 -----------
