@@ -376,7 +376,9 @@ Bench runs are named as in the verification document.
      - serious
      - ``make signoff`` rebuilds release 1.1 and signs it off with its record check
        before the ECO; ``runs/eco1.rst`` compares the rebuild with run release-1.1.
-     - Record check of ``shiprock_are``, ``runs/eco1.rst``
+     - Record check of ``shiprock_are``, ``runs/eco1.rst``; in run release-1.2 the
+       rebuild's final database was byte-equal to run release-1.1's and 107 of its 108
+       sign-off figures equal (``runs/eco1.rst``, Release run)
    * - 42
      - Routing: the incremental route of ``runs/eco-buffer.rst`` never came clean, and a
        full reroute can take more than the 1.6 ps of setup and 2.1 ps of hold that
@@ -392,4 +394,5 @@ Bench runs are named as in the verification document.
        edges. The held nets that trial 7's loop released are released before the
        first attempt, which then routes as trial 7's closing attempt did.
      - Route trials in ``runs/eco1.rst``, ``tests/test_eco1_markers.py``, and the bars
-       of the clean-checkout run
+       of the clean-checkout run release-1.2 (routed in attempt 1, setup +15.55 ps and
+       hold +7.12 ps by sign-off, ``runs/release-1.2.rst``)

@@ -3,20 +3,26 @@ SHIPROCK-ARE integration notes
 
 SHIPROCK-ARE is delivered as one hardened ASAP7 block with eight SRAM macros, a die of
 316.332 x 159.840 um with its signal pins on the south and west edges and its supply
-pins on M9. The figures on this page come from run release-1.1 (a clean checkout of
-commit c3cc25e through ``make signoff``, which ended ``SIGNOFF PASS``), from the
-sign-off and the hand-off of that run, unless a figure names another run. The open items are listed
-at the end. Against release 1.0 the die is 0.162 um narrower, since the floorplan sizes
-the core from the synthesized cell area, so every south pin has moved (the west pins and
-the supply straps have not); ``doc/pins.csv`` of commit c3cc25e gives release 1.1's
+pins on M9. Release 1.2 is ECO 1 on release 1.1's routed database (Release 1.2 below):
+the same outline, pins, pin order and placement, with the ERR_INFO register and ID
+version 2. Its hand-off comes from run release-1.2 (a clean checkout of commit d3f054f
+through ``make signoff``, both designs ``SIGNOFF PASS``). The other figures on this page
+come from run release-1.1 (a clean checkout of commit c3cc25e through ``make signoff``,
+which ended ``SIGNOFF PASS``), from the sign-off and the hand-off of that run, unless a
+figure names another run; Release 1.2 below gives where run release-1.2 differs. The
+open items are listed at the end. Against release 1.0 the die is 0.162 um narrower,
+since the floorplan sizes the core from the synthesized cell area, so every south pin
+has moved (the west pins and the supply straps have not); ``doc/pins.csv`` of commit
+c3cc25e gives release 1.1's places, and release 1.2's are byte-equal to them.
 places. The ports, words, registers and ordering rules are in the interface
 document (SHIPROCK-ARE interface).
 
 Hand-off
 --------
 
-``make handoff RUN=<run>`` collects the hand-off from ``build/flow/final.odb`` into
-``build/handoff``. It runs after ``make signoff``, whose sign-off run of the same
+``make handoff RUN=<run>`` collects the hand-off from ECO 1's final database,
+``build/eco1/flow/final.odb``, into ``build/handoff`` (release 1.1's came from
+``build/flow/final.odb`` at commit c3cc25e). It runs after ``make signoff``, whose sign-off run of the same
 database it reads, and never reruns a flow stage. It writes the SPEF, LEF, netlist and
 ``write_timing_model``'s model with the views step (``make -f flow/Makefile views``),
 writes the pin list again from the database, and then writes and checks the hand-off
@@ -24,7 +30,8 @@ constraints and timing models (both described under Port timing below). It stops
 the database or the GDS is older than its sources, when sign-off's copy of the database
 is not the final one, when the committed pin list differs from the one written from the
 database, when the power summary of ``make power`` is missing or older than the final
-netlist, and when either check fails. So on a new database we run ``make power`` first
+netlist, and when either check fails. So on a new database we run ``make power`` (for
+ECO 1, ``make own-eco1``) first
 and commit the new ``doc/pins.csv`` (``make -f flow/Makefile pin_table``) when the pins
 have moved. The timing sessions run four at a time on three threads each and
 take about 16 minutes on an otherwise idle machine.
@@ -428,13 +435,63 @@ V5.M6.AUX.2     2,724   M4.S.4          7
 
 The memories have no layout in the kit, so the deck saw them as their LEF pins only.
 
+Release 1.2
+-----------
+
+Release 1.2 (run release-1.2, commit d3f054f) is ECO 1 on release 1.1's routed database.
+For the chip:
+
+- ID[15:8], the version, reads 2, so ID reads 0x5241_02RR. ERR_INFO at 0x034 is new
+  (read-only, reset 0); the interface document gives its fields and how it meets a clear,
+  a reset and a read (SHIPROCK-ARE interface, Registers). Every other register, port,
+  word format, score and cycle count is as in release 1.1.
+- Outline, pins and pin order are release 1.1's: sign-off's frozen check found 0 changes,
+  and the pin list written from the ECO's database is byte-equal to ``doc/pins.csv``. No
+  start cell moved. The block holds 741 spare cells in 57 groups for a later metal-only
+  change (``runs/eco1.rst``, Spare cells), their inputs tied and outputs open.
+- The hand-off SDC and models are written and checked as above. In run release-1.2 all
+  1,668 functional and 1,672 shift port paths agreed with the project's SDC to within
+  0.002 ps at every corner, the bad copies failed (1,668 misses by up to 478.2 ps with
+  the reference left out, 286 misses by 5.0 ps with ``clk_cfg``'s number off), 779 and
+  781 port slacks equalled sign-off's at SS and FF, all 2,948 arcs of each corner
+  passed, and the bad model edits failed with exactly three misses at each corner.
+
+Where run release-1.2's figures differ from run release-1.1's above:
+
+========================================= ========================== ==========================
+Figure                                    Run release-1.1            Run release-1.2
+========================================= ========================== ==========================
+Hand-off SDC reference, ``clk``, latest / 479.6 / 409.1, 346.3 /     478.2 / 411.4, 346.6 /
+earliest at SS, TT, FF (ps)               298.2, 271.6 / 237.7       298.5, 273.4 / 236.2
+Hand-off SDC reference, ``clk_cfg`` (ps)  115.4 / 98.6, 83.7 / 71.9, 115.5 / 98.7, 83.7 / 71.9,
+                                          65.7 / 56.8                65.8 / 56.8
+Mean ``clk`` insertion from the pin, SS / 385.0 / 235.3 ps           385.3 / 235.4 ps
+FF
+Sign-off mean ``clk`` arrival, SS / TT /  444 / 322 / 255 ps         445 / 323 / 255 ps
+FF
+Port registers from the mean, SS / TT /   36.8 / 23.1 / 15.5 ps      36.9 / 23.2 / 15.5 ps
+FF
+Register skew on ``clk`` by the clock     71.7 / 42.8 ps             72.1 / 47.9 ps
+report, SS / FF
+Tool model's optimism at SS, input setup  42.5 / 31.1 / 34.0 /       42.8 / 31.1 / 34.4 /
+/ hold / longest / shortest               323.9 ps                   331.4 ps
+Standard-cell power, full / partial /     19.60 / 10.27 / 2.49 mW    19.63 / 10.29 / 2.50 mW
+idle
+Block power in sign-off's workload        63.7 mW                    63.7 mW
+(estimate)
+Static IR drop, VDD / VSS (estimate)      1.41% / 1.04%              1.41% / 1.04%
+========================================= ========================== ==========================
+
+The clock budgets to the block's pins (385 ps at SS and 235 ps at FF on ``clk``, 95 and
+57 ps on ``clk_cfg``) therefore hold for release 1.2 to within 0.3 ps.
+
 Open items
 ----------
 
-Nothing is open in sign-off or in the project's own checks. Setup at SS is met by 16.59
-ps and hold at FF by 7.13 ps, and the partial-load power ratio lies 2.6 points under its
-limit. Port registers lie up to 36.8 ps from the mean clock arrival at SS against the 47 ps
-that the budgets allow for. The flow repeated between two clean checkouts (runs closure-6
+Nothing is open in sign-off or in the project's own checks. In release 1.2 setup at SS is
+met by 15.55 ps and hold at FF by 7.12 ps (16.59 and 7.13 ps in release 1.1), and the
+partial-load power ratio lies 2.6 points under its limit. Port registers lie up to 36.9
+ps from the mean clock arrival at SS against the 47 ps that the budgets allow for. The flow repeated between two clean checkouts (runs closure-6
 and release-1.1 printed the same figures at every stage before the swap stage, and
 release-1.1 the same as closure-7 from there through sign-off); release 1.0's runs had
 spread by 1.6 ps in setup and 0.34 ps in hold (``runs/release-1.0.rst``, Repeatability).

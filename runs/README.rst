@@ -281,6 +281,16 @@ macros aside). Commits are those of the RTL and flow that the run used.
      - 0 router markers; no new marker that both checker grids give
      - 78,747 (rebuild); 78,747 + 412 new + 741 spares (ECO)
      - 11,080 um2 (rebuild, sign-off)
+   * - release-1.2
+     - d3f054f, clean checkout
+     - ``make signoff``: release 1.1 rebuilt byte-equal to run release-1.1 and signed off (``SIGNOFF PASS``, 29 passed, record 23 of 23, own checks all pass), then ECO 1 routed in its first attempt to trial 7's DEF and signed off (``SIGNOFF PASS``, 30 passed, record 23 of 23 against eco1-trial-7, own checks all pass); 3 h 28 min. ``signoff run --release`` on the ECO: ``SIGNOFF PASS``, 30 passed, record 23 of 23; ``make handoff RUN=release-1.2``: SDC check 0 misses in both modes at SS, TT and FF, model check all 2,948 arcs of each corner, both failing on their bad inputs
+     - +15.55 (ECO, sign-off); +16.59 (rebuild, sign-off)
+     - 0.00
+     - +7.12 at FF (ECO, sign-off); +7.13 at FF (rebuild, sign-off)
+     - n/a
+     - 0 (sign-off drc, routing)
+     - 78,747 (rebuild); 79,900 = 78,747 + 412 new + 741 spares (ECO)
+     - 11,217 um2 (ECO, sign-off)
 
 Slack in the full-pass, closure and release rows is sign-off's, from extracted parasitics at each corner.
 
@@ -296,7 +306,9 @@ swap studies on release-1.0's databases behind release 1.1), ``closure-6.rst`` (
 run of those changes, and the clock swaps in the swap stage), ``closure-7.rst`` (the
 launch-side clock swaps, the register skew trim and the clock report on extracted
 parasitics), ``release-1.1.rst`` (release 1.1, its hand-off checks, clock power and hold
-cells by class), ``eco1.rst`` (ECO 1's stages and its trials), ``power-classes.rst`` (clock power and hold buffers by
+cells by class), ``eco1.rst`` (ECO 1's stages, its trials and the rebuild's comparison
+with run release-1.1), ``release-1.2.rst`` (release 1.2: both sign-offs, ``--release``
+and the hand-off), ``power-classes.rst`` (clock power and hold buffers by
 class, on run closure-5's database), ``closure-2-trial.rst`` (hold margins
 before routing), ``eco-buffer.rst`` (the routed buffer
 ECO, not yet clean), ``rows.rst`` (3 against 4

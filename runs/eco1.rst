@@ -11,9 +11,9 @@ own databases under ``build/eco1/flow``, and it is signed off by
 ``signoff/shiprock_are_eco1.toml``.
 
 The runs below are trials on run release-1.1's own final database (clean checkout of
-c3cc25e), which is what the frozen flow rebuilds. The rebuild of the clean-checkout
-run of release 1.2 is compared with run release-1.1 in its own section once that run
-exists.
+c3cc25e), which is what the frozen flow rebuilds. The rebuild in run release-1.2, the
+clean-checkout run of release 1.2, is compared with run release-1.1 in the section
+"Release run (run release-1.2)" below.
 
 The stages
 ----------
@@ -256,7 +256,7 @@ its first pass and it was killed; with the region the peak was 42.4 to 43.3 GB.
 Attempt     Router (time)                                Checker on the spliced database
 =========== ============================================ ==============================
 1           4 end-of-line keep-out markers on M2 at      not reached; released
-            92 to 95, 38 to 44 um, against held wiring    ``net7826``, ``net7831``,
+            92 to 95, 38 to 44 um, against held wiring   ``net7826``, ``net7831``,
             (26.9 min)                                   ``net8018``, ``net8021``
 2           0 (13.0 min)                                 170 markers, 2 new on routed
                                                          nets: against ``net7420``
@@ -598,7 +598,7 @@ The figures come from the same checks as trial 6's. Trial 7's swap stage made 88
 faster against trial 6's 73, which puts 6 more cells on SLVT.
 
 Clean-checkout rehearsal (run release-1.2-rehearsal)
----------------------------------------------------
+----------------------------------------------------
 
 A clean clone of ea5877f (trial 7's flow and records) ran ``make signoff`` at
 ``JOBS=8``, with ``build/`` linked to an empty folder under ``/var/cache`` and an empty
@@ -659,6 +659,52 @@ port is the worse (``scan_out[7]`` at TT, ``score_valid`` at FF, items
 ``report.json`` gives both: +179.0 and +246.2 ps on register inputs, +162.1 and
 +210.3 ps as figures. Tables here and in the release records give the figures.
 
+Release run (run release-1.2)
+-----------------------------
+
+A clean clone of d3f054f ran ``make signoff`` beside the locked limits, then ``signoff
+run --release`` and ``make handoff RUN=release-1.2`` (``runs/release-1.2.rst`` gives the
+stages and times). Its rebuild of release 1.1, the ECO's start, against run
+release-1.1, whose databases are still on this machine:
+
+=============================== ============================= ==============================
+Figure                          Run release-1.1               Run release-1.2, rebuild
+=============================== ============================= ==============================
+Final database, DEF, netlist,   the reference                 byte-equal
+synthesis
+Extraction (``final.spef``)     the reference                 equal but the ``*DATE`` line
+GDS                             the reference                 the same 15,467,902 records,
+                                                              equal with the dates left out
+Placed cells                    78,747                        78,747
+Setup, func, SS / TT / FF       +16.59 / +162.07 / +210.27    +16.59 / +162.07 / +210.27
+Setup, shift, SS / TT / FF      +234.67 / +452.18 / +572.35   +234.67 / +452.18 / +572.35
+Hold, both modes, SS / TT / FF  +18.31 / +11.51 / +7.13       +18.31 / +11.51 / +7.13
+Register skew, sign-off         68.26                         68.26
+Register skew, clock report,    71.7 / 42.8                   71.7 / 42.8
+SS / FF
+Port registers from the mean,   36.8 / 23.1 / 15.5            36.8 / 23.1 / 15.5
+SS / TT / FF
+Block power (estimate)          63.69 mW                      63.69 mW
+Standard-cell power, full /     19.601 / 10.273 / 2.492 mW    19.601 / 10.273 / 2.492 mW
+partial / idle
+Pins (``doc/pins.csv``)         the reference                 the same database, so the
+                                                              same pins
+Die                             316.332 x 159.840 um          316.332 x 159.840 um
+=============================== ============================= ==============================
+
+Slack and skew are in ps. Of the 108 figures in sign-off's ``report.json``, 107 are
+equal; the RTL simulation's time differs (22.97 s against 21.51 s). The rebuild differs
+from run release-1.1 nowhere else that was compared. Its sign-off ended ``SIGNOFF
+PASS`` with record 23 of 23 and lock passing, and ``make own`` passed.
+
+The ECO then ran on it as in trial 7: the same lists of patched, repaired and spare
+cells and nets, the seven held nets released and the route done in attempt 1, and a
+final DEF and netlist byte-equal to trial 7's (the GDS equal with dates left out; the
+databases differ in 593,304 bytes, not traced). ``signoff run`` ended ``SIGNOFF PASS``
+(30 passed), with frozen at 0 changes and record 23 of 23 against trial 7's figures; 112
+of its 113 figures equal trial 7's, the RTL simulation's time aside. Every bar of
+release 1.2 holds on it with trial 7's figures (table in ``runs/release-1.2.rst``).
+
 Spare cells
 -----------
 
@@ -690,19 +736,18 @@ flops are left out of the clock-gating and clock-tree figures and counted apart 
 Open after the trials
 ---------------------
 
-- Trial 7 meets every bar of release 1.2 on run release-1.1's database, but release 1.2
-  is the clean-checkout ``make signoff`` of the final commit (release 1.1 rebuilt and
-  signed off, then the ECO), ``signoff run --release`` and ``make handoff``, none of
-  which has been run. That run also gives this record the rebuild's comparison with run
-  release-1.1.
-- The route's first attempt now routes what trial 7 routed only if the rebuilt start
-  equals run release-1.1's database: the released nets are named as that database names
-  them, and the stage stops if one is missing. Attempts after the first, if any, go on
-  releasing nets as before, and their result has not been signed off.
+- The route's first attempt routes what trial 7 routed only if the rebuilt start equals
+  run release-1.1's database, as it did in runs release-1.2-rehearsal and release-1.2:
+  the released nets are named as that database names them, and the stage stops if one
+  is missing. Attempts after the first, if any, go on releasing nets as before, and no
+  result of such an attempt has been signed off.
 - The checker's markers are counted where two grids agree, so a real violation on a tile
-  edge of one grid is missed; sign-off's drc and routing checks passed trials 6 and 7.
+  edge of one grid is missed; sign-off's drc and routing checks passed trials 6 and 7 and
+  run release-1.2.
 - Setup at SS is +15.55 ps, 0.55 ps over the bar. The swap stage's closing report
   disagreed with a fresh session in trial 5 (-242.4 against +14.4 ps), not in trials 6
-  and 7.
+  and 7 or run release-1.2.
 - The chains' runs of new flops leave long detours (98 to 345 um of round trip) to keep
   the chains within five flops of each other (1,231 to 1,236).
+- The ECO's final database differs from trial 7's in 593,304 bytes while the DEF,
+  netlist and GDS written from them are the same; the difference was not traced.

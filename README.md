@@ -7,41 +7,40 @@ to 256 encoder frames, vocabulary projection of up to 4,096 entries) on a 4 x 8 
 INT8 multiply-accumulate lanes. It is one flat ASAP7 block with eight SRAM macros, built
 for 943 ps at SS (0.63 V, 100 C) with two-level clock gating and operand isolation.
 
-**Status: release 1.1.** Release 1.1 is commit c3cc25e with run release-1.1. A clean
-checkout of that commit (RTL frozen at 5aea327) ran `make signoff` in one go to
-`SIGNOFF PASS` (29 passed, 5 not applicable, the record check passing against
-`runs/signoff.csv`), with every own check passing, and `signoff run --release` on the
-same database also ended `SIGNOFF PASS` (29 passed, 5 not applicable). `make handoff RUN=release-1.1` built the
-hand-off of that database, with its stand-alone constraints and timing models checked
-against sign-off (both checks pass, each failing on its bad inputs). Against release 1.0, partial-load power fell from 54.8% to 52.4%
-of full load and idle power from 13.7% to 12.7%, full-load standard-cell power from 21.19
-to 19.60 mW, setup at SS rose from +7.70 to +16.59 ps and hold at FF from +3.40 to +7.13
-ps, and the hold cells fell from 4,632 to 2,198. Register skew is 71.7 ps at SS and 42.8
-ps at FF by the clock report, against the plan's 80 ps. The column "Release 1.1" comes
-from run release-1.1 (`runs/release-1.1.rst`), the column "Release 1.0" from run
-release-1.0 (`runs/release-1.0.rst`). Main after c3cc25e changes only documents and
-records.
+**Status: release 1.2.** Release 1.2 is commit d3f054f with run release-1.2
+(`runs/release-1.2.rst`): ECO 1 on release 1.1's routed database. It adds ERR_INFO at
+0x034 (which hypotheses were sent a token in error, the first error's kind and step) and
+ID version 2, as a patch set in `eco/eco1` applied to a copy of the sources, routed as
+an ECO without placing the block again, with 741 spare cells for the next metal-only
+change (`runs/eco1.rst`). A clean checkout of that commit ran `make signoff` in one go
+(3 h 28 min):
 
-**ECO 1 (release 1.2) is in work and not yet released.** It adds ERR_INFO at 0x034
-(which hypotheses were sent a token in error, the first error's kind and step) and ID
-version 2 as a patch set in `eco/eco1` on release 1.1's routed database, with its own
-sign-off configuration, `signoff/shiprock_are_eco1.toml`. Trials of the ECO's stages run
-on run release-1.1's database (`runs/eco1.rst`). Trial 7 ran this commit's route loop
-before its list of nets to release first existed; with the list, the route stage alone
-gave the same routed DEF and extraction in one attempt. Trial 7 met every bar set for
-release 1.2 there: `signoff run --record` ended `SIGNOFF PASS` (29
-passed, frozen with 0 changes, equiv, rtl, routing, drc, lvs, slack, clocks,
-electrical, power, gatesim, mutants and coverage among them). Setup at SS is +15.55 ps,
-hold +7.12 ps at FF, register skew 72.1 and 47.9 ps at SS and FF, full-load power
-19.63 mW with partial load at 52.4% and idle at 12.7%, and every own check of `make
-own-eco1` passed. `runs/signoff.csv` holds trial 7's figures for `shiprock_are_eco1`.
-A clean-checkout rehearsal of that flow (run release-1.2-rehearsal, `runs/eco1.rst`)
-rebuilt release 1.1 to run release-1.1's figures (`SIGNOFF PASS`, record 23 of 23, the
-same placed cells, slack, skew, power, pins and outline) and routed the ECO in its first
-attempt to trial 7's wiring, then signed it off (`SIGNOFF PASS`, record 23 of 23 against
-trial 7's figures, every own check passing); its `make signoff` took 3 h 14 min. Release 1.2 still needs its own
-clean-checkout `make signoff`, `signoff run --release` and the hand-off.
-Release 1.1 below stays the signed-off block.
+- Release 1.1 rebuilt to a final database, DEF and netlist byte-equal to run
+  release-1.1's, and `signoff run signoff/shiprock_are.toml` ended `SIGNOFF PASS` (29
+  passed, lock among them), with its record check passing 23 of 23 against release
+  1.1's figures and every own check passing.
+- ECO 1 on that database: `signoff run signoff/shiprock_are_eco1.toml` ended `SIGNOFF
+  PASS` (30 passed: frozen with 0 changes to pins, pin order, outline, placement and
+  clock tree; equiv and rtl against the patched design), with its record check passing
+  23 of 23 against run eco1-trial-7's figures and every own check of `make own-eco1`
+  passing.
+- `signoff run signoff/shiprock_are_eco1.toml --release` on the same database also ended
+  `SIGNOFF PASS` (30 passed, 4 not applicable, record 23 of 23), and `make handoff
+  RUN=release-1.2` built the hand-off of the ECO's database, with its stand-alone
+  constraints and timing models checked against sign-off (both checks pass, each failing
+  on its bad inputs; manifest: commit d3f054f, uncommitted changes 0).
+
+Every bar set for release 1.2 is met (table below, and per bar in
+`runs/release-1.2.rst`). Setup at SS is +15.55 ps (bar +15), hold +7.12 ps at FF (bar
++5), full-load standard-cell power 19.63 mW (bar 19.80) with partial load at 52.4% and
+idle at 12.7% (bars 53.0% and 13.0%), register skew 72.1 and 47.9 ps at SS and FF by the
+clock report (bar 80), port registers 36.9 ps from the mean (bar 47), clock-pin slew 41.8
+ps at TT (bar 60), 96.69% of registers behind a clock gate, SLVT at 10.14%, and the step
+cycles 197,240 and 67,192. The pin list of the ECO's database is byte-equal to release
+1.1's `doc/pins.csv`. The column "Release 1.2" comes from run release-1.2, the column
+"Release 1.1" from run release-1.1 (`runs/release-1.1.rst`); release 1.0's figures are in
+`runs/release-1.0.rst`. Release 1.1 stays buildable from c3cc25e, and main rebuilds its
+database as the ECO's start. Main after d3f054f changes only documents and records.
 
 Release 1.1 comes from a clock gate for the frame store's bank and byte selects, delay
 cells in the clock pads and in hold repair, port hold margins from measured correlation,
@@ -49,40 +48,43 @@ and a threshold swap to 18 ps setup and 7 ps hold that also swaps clock cells, l
 capture, after trimming the register skew to 72 ps (`runs/release-1.1-trials.rst`,
 `runs/closure-6.rst`, `runs/closure-7.rst`).
 
-![Routed layout of run release-1.1, M3 to M7](runs/layout.png)
+![Routed layout of ECO 1, drawn from the GDS of run eco1-trial-7, whose records equal run release-1.2's with the dates left out](runs/eco1_layout.png)
 
 ## Targets and results
 
-| Target | Limit | Release 1.1 | Release 1.0 | Source |
+| Target | Limit | Release 1.2 (ECO 1) | Release 1.1 | Source |
 |---|---|---|---|---|
 | Step cycles, 8 hypotheses, 256 frames, 4,096 entries | 200,000 | 197,240 | 197,240 | bench run workload |
 | Step cycles, 64 frames, 512 entries | 73,500 | 67,192 | 67,192 | bench run short |
-| Scores bit-exact against the model | all runs | every bench run, RTL and both netlists | every bench run, RTL and both netlists | sign-off bench, gatesim |
+| Scores bit-exact against the model | all runs | every bench run, the ERR_INFO run among them, RTL and both netlists | every bench run, RTL and both netlists | sign-off bench, gatesim |
 | Line and branch coverage | 90% | 99.7%, 98.0% | 99.7%, 98.0% | sign-off coverage |
-| Mutants caught | 85% and 70% | 93.3% and 100%, the same 2 survivors, shown equivalent in doc/verification.rst | 93.3% and 100%, 2 survivors shown equivalent in doc/verification.rst | sign-off mutants |
-| Cells | planned size (doc/specification.rst, Size) | 73,780 synthesized, 78,747 placed | 73,928 synthesized, 80,716 placed | sign-off size, placement |
-| Starting utilization | 54% | 54.0% at the floorplan, 57.8% routed | 54.0% at the floorplan, 57.9% routed | flow floorplan, sign-off placement |
-| Outline | about 2:1, die at most 50,700 um2 | 316.332 x 159.840 um, 50,563 um2 (1.98:1) | 316.494 x 159.840 um, 50,588 um2 (1.98:1) | sign-off goals, `flow/check_targets.py` |
-| Setup, func, SS / TT / FF | 0 | +16.59 / +162 / +210 ps | +7.70 / +167 / +225 ps | sign-off slack |
-| Setup, shift at 10 ns, SS / TT / FF | 0 | +235 / +452 / +572 ps | +215 / +435 / +558 ps | sign-off slack |
-| Hold, func, SS / TT / FF | 0 | +18.31 / +11.51 / +7.13 ps | +4.03 / +9.16 / +3.40 ps | sign-off slack |
-| Hold, shift, SS / TT / FF | 0 | +18.31 / +11.51 / +7.13 ps | +4.03 / +9.16 / +3.40 ps | sign-off slack |
-| Port registers near the mean clock arrival | 5% of the period (47 ps) | 36.8 / 23.1 / 15.5 ps at SS / TT / FF | 31.8 / 24.9 / 25.4 ps | sign-off clocks |
-| Clock-pin slew at TT | 60 ps | 38.4 ps | 49.3 ps | sign-off clocks |
-| Register skew | 80 ps at SS and FF (plan) | 68.3 ps by sign-off; 71.7 ps at SS and 42.8 ps at FF by the clock report (extracted) | 67.9 ps by sign-off; 67.6 ps at SS and 54.4 ps at FF by the clock report (placement estimates) | sign-off clocks, `flow/report_clock_tree.tcl` |
+| Mutants caught | 85% and 70% | 93.3% (28 of 30) and 100% (20 of 20), the two survivors outside the new logic (doc/verification.rst) | 93.3% and 100%, 2 survivors shown equivalent in doc/verification.rst | sign-off mutants |
+| Cells | planned size (doc/specification.rst, Size) | 73,546 synthesized; 79,900 placed (78,747, 412 new, 741 spares) | 73,780 synthesized, 78,747 placed | sign-off size, placement |
+| Starting utilization | 54% | release 1.1's floorplan, 58.1% routed | 54.0% at the floorplan, 57.8% routed | flow floorplan, sign-off placement |
+| Outline | about 2:1, die at most 50,700 um2 | 316.332 x 159.840 um, 50,563 um2 (1.98:1), frozen | 316.332 x 159.840 um, 50,563 um2 (1.98:1) | sign-off goals and frozen, `flow/check_targets.py` |
+| Setup, func, SS / TT / FF | 0 (release 1.2: +15 ps at SS) | +15.55 / +159 / +208 ps | +16.59 / +162 / +210 ps | sign-off slack |
+| Setup, shift at 10 ns, SS / TT / FF | 0 | +101 / +363 / +513 ps | +235 / +452 / +572 ps | sign-off slack |
+| Hold, func, SS / TT / FF | 0 (release 1.2: +5 ps) | +18.79 / +11.51 / +7.12 ps | +18.31 / +11.51 / +7.13 ps | sign-off slack |
+| Hold, shift, SS / TT / FF | 0 (release 1.2: +5 ps) | +18.79 / +11.51 / +7.12 ps | +18.31 / +11.51 / +7.13 ps | sign-off slack |
+| Port registers near the mean clock arrival | 5% of the period (47 ps) | 36.9 / 23.2 / 15.5 ps at SS / TT / FF | 36.8 / 23.1 / 15.5 ps | sign-off clocks |
+| Clock-pin slew at TT | 60 ps | 41.8 ps | 38.4 ps | sign-off clocks |
+| Register skew | 80 ps at SS and FF (plan) | 68.3 ps by sign-off; 72.1 ps at SS and 47.9 ps at FF by the clock report (extracted) | 68.3 ps by sign-off; 71.7 ps at SS and 42.8 ps at FF by the clock report (extracted) | sign-off clocks, `flow/report_clock_tree.tcl` |
 | Data slew, capacitance, fanout | Liberty and SDC | met | met | sign-off electrical |
-| Clock gating | at least 90% of flops | 96.7% (9,607 of 9,937) | 96.7% (9,607 of 9,937) | `flow/check_targets.py` |
-| SLVT share | at most 35% of cells | 10.1% (7,967 of 78,747) | 9.65% (7,790 of 80,716) | `flow/check_targets.py` |
-| Idle power | at most 15% of full load | 12.7% (2.49 of 19.60 mW) | 13.7% (2.90 of 21.19 mW) | `tests/power`, routed netlist with SPEF, TT |
-| Partial-load power | at most 55% of full load | 52.4% (10.27 of 19.60 mW) | 54.8% (11.62 of 21.19 mW) | `tests/power`, same |
-| Static IR drop | 3% per rail | 1.41% (9.9 mV) on VDD, 1.04% on VSS | 1.37% (9.6 mV) on VDD, 1.06% on VSS | sign-off ir (memory power is an estimate) |
+| Clock gating | at least 90% of flops | 96.69% (9,632 of 9,962) | 96.7% (9,607 of 9,937) | `flow/check_targets.py` |
+| SLVT share | at most 35% of cells | 10.14% (8,100 of 79,900) | 10.1% (7,967 of 78,747) | `flow/check_targets.py` |
+| Idle power | at most 15% of full load (release 1.2: 13.0%) | 12.7% (2.50 of 19.63 mW) | 12.7% (2.49 of 19.60 mW) | `tests/power`, routed netlist with SPEF, TT |
+| Partial-load power | at most 55% of full load (release 1.2: 53.0%) | 52.4% (10.29 of 19.63 mW) | 52.4% (10.27 of 19.60 mW) | `tests/power`, same |
+| Full-load standard-cell power | release 1.2: at most 19.80 mW | 19.63 mW | 19.60 mW | `tests/power`, same |
+| Static IR drop | 3% per rail | 1.41% (9.9 mV) on VDD, 1.04% on VSS | 1.41% (9.9 mV) on VDD, 1.04% on VSS | sign-off ir (memory power is an estimate) |
 | DRC, LVS, routing | clean | 0 violations, LVS pass, 0 router markers | 0 violations, LVS pass, 0 router markers | sign-off drc, lvs, routing |
-| Scan chains | every flop, 9 chains | 9,937 flops, all nine chains shift | 9,937 flops, all nine chains shift | `tests/scan` on the routed netlist |
+| Pins | release 1.1's | `doc/pins.csv` byte-equal; frozen pins and pin order pass | `doc/pins.csv` | hand-off pin list, sign-off frozen |
+| Scan chains | every flop, 9 chains | 9,962 flops, all nine chains shift | 9,937 flops, all nine chains shift | `tests/scan` on the routed netlist |
 
-The block's power in the sign-off workload is 63.7 mW in release 1.1 (65.5 mW in release
-1.0), 43.9 mW of it in the memories, whose typical-only views make it an estimate.
-Insertion delay of the core clock (sign-off's mean register arrival) is 444, 322 and 255
-ps at SS, TT and FF (459, 335 and 266 ps in release 1.0).
+The block's power in the sign-off workload is 63.72 mW in release 1.2 (63.69 mW in
+release 1.1), 43.9 mW of it in the memories, whose typical-only views make it, the IR
+drop and the paths through the memories estimates. Insertion delay of the core clock
+(sign-off's mean register arrival) is 445, 323 and 255 ps at SS, TT and FF (444, 322 and
+255 ps in release 1.1).
 
 ## Layout of the repository
 
@@ -128,7 +130,10 @@ plan's budget, on the final database's extraction (`flow/report_clock_tree.tcl`)
 committed bad input and must fail there. In run release-1.1 the whole `make signoff` took
 2 h 20 min: the flow 83 minutes at 12 threads, sign-off 31 minutes and the own checks 26
 minutes, and detailed routing peaked at 30.6 GB of memory (2 h 27 min in run
-release-1.0).
+release-1.0). In run release-1.2, with ECO 1 after it, `make signoff`
+took 3 h 28 min: release 1.1's flow 96 minutes, its sign-off 33 minutes with the own
+checks beside it, the ECO's stages 41 minutes and the ECO's sign-off 38 minutes with its
+own checks beside it; the ECO's router peaked at 40.2 GB of memory.
 
 ECO 1 (`runs/eco1.rst`) is built by `make eco1` on the final database of the frozen
 flow: `make eco1-src` applies the patches in `eco/eco1` to a copy of the sources under
@@ -163,22 +168,25 @@ The run records in `runs/` give the causes.
   cells), not by the tree, which leaves about 81 ps at the swap stage's entry: its
   tolerances add up, and the ungated groups' last pads come out late
   (`runs/closure-7.rst`).
-- Port registers at SS lie 36.8 ps from the mean, against 47 ps (31.8 ps in release 1.0).
-- Mirroring runs in a session of its own. Runs closure-6 and release-1.1, two clean
-  checkouts with the same flow up to the swap stage, printed the same figures at every
-  stage; their databases were not compared byte by byte.
+- Port registers at SS lie 36.9 ps from the mean in release 1.2, against 47 ps (36.8 ps in
+  release 1.1, 31.8 ps in release 1.0).
+- Mirroring runs in a session of its own. Run release-1.2's rebuild of release 1.1 gave
+  a final database, DEF and netlist byte-equal to run release-1.1's, so the frozen flow
+  repeated exactly across these two clean checkouts on this machine, at 12 flow
+  threads; on another machine it has not been run.
 - The die follows the synthesized cell area, so the frame select gate made release 1.1's
   die 0.162 um narrower than release 1.0's and moved every south pin (`doc/pins.csv`).
 - The routed buffer ECO (`runs/eco-buffer.rst`) has not routed clean and is not part of
   `make signoff`. It was not tried again, since the threshold-swap stage meets release
   1.1's setup and hold bars.
-- ECO 1 (`runs/eco1.rst`): the clean-checkout run of release 1.2, `--release` and its
-  hand-off have not been made, so trial 7's figures are not yet a release's. The route
-  stage releases seven held nets by name before its first attempt, as trial 7's loop did
-  in three; a rebuild that names them otherwise stops the stage. The route loop's checker
-  counts a marker only where two gcell grids agree, since it marks its own tile edges, so
-  a real violation on one grid's edge is left to sign-off's drc and routing checks.
-  Setup at SS is 0.55 ps over the bar.
+- ECO 1 (`runs/eco1.rst`): the route stage releases seven held nets by name before its
+  first attempt, as trial 7's loop did in three; a rebuild that names them otherwise
+  stops the stage, and attempts after the first have not been signed off. The route
+  loop's checker counts a marker only where two gcell grids agree, since it marks its
+  own tile edges, so a real violation on one grid's edge is left to sign-off's drc and
+  routing checks. Setup at SS is 0.55 ps over release 1.2's bar. The ECO's final
+  database differs from trial 7's in 593,304 bytes while the DEF, netlist and GDS
+  written from them are the same; that was not traced.
 - ECO 1's spare flops lie up to 41.2 um from a point of the standard-cell area (the
   gates 19.4 um), and the library has no two-input mux for the spare groups.
 - The figures for the memories' timing and power rest on their typical-only views and
@@ -188,9 +196,20 @@ The run records in `runs/` give the causes.
 
 | Version | Commit | Run | `signoff run` | `signoff run --release` | Own checks |
 |---|---|---|---|---|---|
+| 1.2 | d3f054f | release-1.2 (`runs/release-1.2.rst`) | `SIGNOFF PASS` for `shiprock_are_eco1`, 30 passed, 4 not applicable; `shiprock_are` (release 1.1 rebuilt) `SIGNOFF PASS`, 29 passed, 5 not applicable | `SIGNOFF PASS`, 30 passed, 4 not applicable | all pass on both designs, each failing on its bad input; hand-off SDC and model checks pass (`make handoff RUN=release-1.2`) |
 | 1.1 | c3cc25e | release-1.1 (`runs/release-1.1.rst`) | `SIGNOFF PASS`, 29 passed, 5 not applicable | `SIGNOFF PASS`, 29 passed, 5 not applicable | all pass, each failing on its bad input; hand-off SDC and model checks pass |
 | 1.0 | e20ea60 (run); a24850c (hand-off) | release-1.0 (`runs/release-1.0.rst`) | `SIGNOFF PASS`, 29 passed, 5 not applicable | `SIGNOFF PASS`, 29 passed, 5 not applicable | all pass, each failing on its bad input; hand-off SDC and model checks pass |
 | pre-release build | 04691f1 | closure-1 (`runs/closure-1.rst`) | `SIGNOFF FAIL` (slack open; clocks, electrical and record failed) | `SIGNOFF FAIL` | power failed (21.2% idle, 59.7% partial) |
+
+Release 1.2 meets every bar set for it: both designs signed off from one clean-checkout
+`make signoff` with their record checks passing, `--release` on the ECO, release 1.1's
+bars on the ECO's database (setup +15.55 ps at SS against +15, hold +7.12 ps against
++5, partial load 52.4% against 53.0%, idle 12.7% against 13.0%, full load 19.63 mW
+against 19.80, register skew 72.1 and 47.9 ps against 80, port registers 36.9 ps against
+47, clock-pin slew 41.8 ps against 60, clock gating 96.69%, SLVT 10.14%, the step cycles
+unchanged) and the pins byte-equal to release 1.1's. `runs/signoff.csv` holds run
+eco1-trial-7's figures for `shiprock_are_eco1`, against which run release-1.2 passed its
+record check.
 
 Release 1.1 meets the bars set for it on top of release 1.0's targets: partial load at
 most 53% of full load (52.4%) and idle at most 13% (12.7%), full-load standard-cell power
