@@ -70,11 +70,12 @@ Bench runs are named as in the verification document.
      - Placement run record (placed slack). Open: the array's own density and its
        broadcast path slack are not reported yet
    * - 7
-     - The cell figure in the limits is twice the planned size, so the size check passes
-       a netlist of up to 156,000 cells.
+     - The size check passes a synthesized netlist of up to 1.5 times the planned
+       52,000 cells (78,000).
      - moderate
-     - No change. The figure is a ceiling for the synthesized netlist, and the 52,000-cell
-       target is held by the placed-cell count and the choice of rows.
+     - No change. The check is a ceiling for the synthesized netlist, and the 52,000-cell
+       target is held by the placed-cell count against it, which misses it
+       (``signoff/pending``).
      - Placed-cell count in every run record
    * - 8
      - Both M6 and M8 are horizontal, so with nothing on M7 the M6 straps reach the M9

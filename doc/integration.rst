@@ -14,7 +14,7 @@ open items are listed at the end. Against release 1.0 the die is 0.162 um narrow
 since the floorplan sizes the core from the synthesized cell area, so every south pin
 has moved (the west pins and the supply straps have not); ``doc/pins.csv`` of commit
 c3cc25e gives release 1.1's places, and release 1.2's are byte-equal to them.
-places. The ports, words, registers and ordering rules are in the interface
+The ports, words, registers and ordering rules are in the interface
 document (SHIPROCK-ARE interface).
 
 Hand-off
@@ -312,7 +312,8 @@ pins are asynchronous. The minimum lengths hold with both clocks running.
 Pin            Minimum length          What it does alone
 ============== ======================= ================================================
 ``rst_n``      16 ``clk`` cycles       Returns the engine to IDLE, the registers to
-                                       their reset values and the port skids to empty.
+                                       their reset values, and the port skids and the
+                                       weight FIFO to empty.
                                        Every ready and valid output is low from the
                                        reset's first cycle, and a running utterance is
                                        abandoned. Memory contents are kept but not
@@ -326,10 +327,10 @@ Pin            Minimum length          What it does alone
                                        completes there.
 ============== ======================= ================================================
 
-The core figure covers the synchronizer (two cycles), the target flops (one) and the
-bridge, whose acknowledge and read data must stay still for three ``clk_cfg`` cycles
-(15 ns) after a core reset. In shift mode ``scan_mode`` bypasses both synchronizers, so
-the tester drives the resets in step with the clocks, with the 377 ps budget and hold
+The specification derives the core figure from the synchronizer, the target flops and
+the register bridge, and gives the order of the two resets at power-up (SHIPROCK-ARE
+specification, Reset lengths). In shift mode ``scan_mode`` bypasses both synchronizers,
+so the tester drives the resets in step with the clocks, with the 377 ps budget and hold
 checked.
 
 Register port
@@ -488,7 +489,9 @@ The clock budgets to the block's pins (385 ps at SS and 235 ps at FF on ``clk``,
 Open items
 ----------
 
-Nothing is open in sign-off or in the project's own checks. In release 1.2 setup at SS is
+Nothing is open in sign-off or in the project's own checks. The block misses its size
+target of about 52,000 placed cells (79,900 placed in release 1.2, ``signoff/pending``).
+In release 1.2 setup at SS is
 met by 15.55 ps and hold at FF by 7.12 ps (16.59 and 7.13 ps in release 1.1), and the
 partial-load power ratio lies 2.6 points under its limit. Port registers lie up to 36.9
 ps from the mean clock arrival at SS against the 47 ps that the budgets allow for. The flow repeated between two clean checkouts (runs closure-6

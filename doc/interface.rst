@@ -18,7 +18,7 @@ flop ANDed with the inactive synchronized reset.
 ================== ==== ====== =========================================================
 Signal             Dir  Width  Meaning
 ================== ==== ====== =========================================================
-``clk``            in   1      Core clock, 943 ps
+``clk``            in   1      Core clock, 943 ps or slower
 ``rst_n``          in   1      Core reset, active low, at least 16 ``clk`` cycles
 ``frame_valid``    in   1      Frame beat offered
 ``frame_ready``    out  1      Frame beat taken
@@ -32,7 +32,8 @@ Signal             Dir  Width  Meaning
 ``score_valid``    out  1      Score word offered
 ``score_ready``    in   1      Score word taken
 ``score_data``     out  64     Score word
-``clk_cfg``        in   1      Configuration clock, 5 ns, asynchronous to ``clk``
+``clk_cfg``        in   1      Configuration clock, 5 ns or faster, asynchronous to
+                               ``clk``
 ``rst_cfg_n``      in   1      Configuration reset, active low, at least 4 ``clk_cfg``
                                cycles
 ``cfg_req``        in   1      Register request (four-phase)
@@ -97,7 +98,7 @@ Bits      Field
           range
 49        Token range: some target token of the hypothesis was not below
           ``V``
-63:50     Zero
+47, 63:50 Zero
 ========= ===========================================================
 
 Weight stream
@@ -134,8 +135,10 @@ At 4 rows and ``V = 4096`` a step's stream is 32 + 128 x 81 + 32 x 33 + 1,024 x 
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit registers. Reads of unmapped addresses return
-zero, and writes to them or to read-only fields are ignored.
+Addresses are byte addresses of 32-bit registers. An address that is not a multiple of 4
+is unmapped. Reads of unmapped addresses return zero, and writes to them or to read-only
+fields are ignored. Bits outside the listed fields read 0, and writes to them are
+ignored.
 
 ======= ============== ==== ============= ===========================================
 Address Name           Type Reset         Fields
@@ -150,7 +153,8 @@ Address Name           Type Reset         Fields
 0x00C   FRAMES         RW   256           [8:0] frame count
 0x010   VOCAB          RW   4096          [12:0] vocabulary size
 0x014   LIVE           RW   0xFF          [7:0] live-hypothesis mask
-0x018   STEP           RO   0             [15:0] steps completed in this utterance
+0x018   STEP           RO   0             [15:0] steps completed in the current or
+                                          last utterance (0 from START)
 0x01C   STEP_CYCLES    RO   0             [31:0] cycles of the last completed step
 0x020   RQ_LSTM        RW   0x0000_0001   [15:0] multiplier, [21:16] shift
 0x024   RQ_QUERY       RW   0x0000_0001   same
@@ -191,9 +195,11 @@ An access is a four-phase handshake. The requester raises ``cfg_req`` with ``cfg
 ``cfg_addr`` and ``cfg_wdata`` stable, the block raises ``cfg_ack`` when the access is
 done (``cfg_rdata`` valid with it for a read), the requester drops ``cfg_req``, and the
 block drops ``cfg_ack``. The requester may raise the next request once it sees
-``cfg_ack`` low. An access takes about nine ``clk_cfg`` cycles (45 ns): about four from
-``cfg_req`` to ``cfg_ack``, and four or five more before the next request is taken,
-while the acknowledge settles after ``cfg_req`` falls.
+``cfg_ack`` low. ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` are stable while ``cfg_req``
+is high and free while it is low. An access takes about nine ``clk_cfg`` cycles (45 ns):
+about four from ``cfg_req`` to ``cfg_ack``, and four or five more before the next
+request is taken, while the acknowledge settles after ``cfg_req`` falls. ``clk_cfg`` may
+stop while ``cfg_req`` and ``cfg_ack`` are low.
 
 Operation
 ---------
@@ -249,13 +255,24 @@ Register access during a core reset              The request waits and is carrie
                                                  completes with the value read before the
                                                  reset. A write acknowledged before a core
                                                  reset has no effect beyond the reset, which
-                                                 restores the reset value
-Register access during a configuration reset     ``cfg_ack`` is low during the reset. An access
-                                                 that the core had already taken completes in
-                                                 the core, and the requester starts again
-Core reset                                       TOKEN_ERROR and ERR_INFO read 0 after it. No
-                                                 token word is taken during it, so nothing is
-                                                 recorded then
+                                                 restores the reset value. An access whose
+                                                 ``cfg_ack`` rises while ``rst_n`` is low was
+                                                 carried out before the reset, and one whose
+                                                 ``cfg_ack`` rises after ``rst_n`` rises was
+                                                 carried out after it
+Register access during a configuration reset     ``cfg_req`` is low while ``rst_cfg_n`` is low,
+                                                 and ``cfg_ack`` is low during the reset. An
+                                                 access that the core had already taken
+                                                 completes in the core. The requester cannot
+                                                 tell whether an access cut by a configuration
+                                                 reset was carried out, and a repeated access
+                                                 is carried out again (a repeated START sets
+                                                 START_IGNORED, and a repeated clear acts
+                                                 twice)
+Core reset                                       Returns the port skids and the weight FIFO
+                                                 to empty. TOKEN_ERROR and ERR_INFO read 0
+                                                 after it. No token word is taken during it,
+                                                 so nothing is recorded then
 Configuration reset alone                        TOKEN_ERROR and ERR_INFO keep their values
 Core reset during a transfer                     The beat in flight is not taken, the port's
                                                  ready and valid go low from the reset's first

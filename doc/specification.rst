@@ -400,11 +400,20 @@ Reset lengths
 ~~~~~~~~~~~~~
 
 ``rst_n`` must stay low for at least 16 ``clk`` cycles and ``rst_cfg_n`` for at least 4
-``clk_cfg`` cycles, with both clocks running. Two cycles cover the synchronizer and one
-the target flops. The rest of the core figure covers the bridge: an acknowledge that the
-core raised just before its reset must stay visible to the configuration side, and the
-core's read-data register must stay unchanged, for three ``clk_cfg`` cycles (15 ns)
-before the core can repeat the access.
+``clk_cfg`` cycles, with both clocks running. The synchronizer and the target flops need
+three of the 16 cycles, and the bridge sets the figure. A core reset clears the core's
+acknowledge in its first cycle, so an acknowledge that the core raised just before its
+reset lasts only one to three cycles. The configuration side drops its request at most
+two ``clk_cfg`` cycles (10 ns) after it samples the cut acknowledge, and the core
+samples the request again only 16 cycles (15.1 ns) after its reset acts, so a sampled
+access is not carried out twice. An acknowledge that is not sampled leaves the request
+up, and the access is carried out again after the reset. The reset lengths and the
+bridge therefore allow ``clk`` at 943 ps or slower and ``clk_cfg`` at 5 ns or faster.
+
+At power-up ``rst_n`` and ``rst_cfg_n`` are low together, each for at least its minimum
+length, and either may rise first. The bridge's payload registers have no reset, so a
+core that left reset before the configuration side had ever been reset could take a
+random access.
 
 Clock gates in reset
 ~~~~~~~~~~~~~~~~~~~~
@@ -418,10 +427,10 @@ Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A core reset returns the engine to IDLE, the registers to their reset values, the port
-skids to empty and every ready and valid output to low from the first cycle of the
-reset. An utterance in progress is abandoned and the system starts again with START.
-Memory contents are not cleared and are not used before they are written again. A
-register access in flight completes as the interface document states.
+skids and the weight FIFO to empty and every ready and valid output to low from the
+first cycle of the reset. An utterance in progress is abandoned and the system starts
+again with START. Memory contents are not cleared and are not used before they are
+written again. A register access in flight completes as the interface document states.
 
 A configuration reset clears the configuration side of the bridge and drops
 ``cfg_ack``. The engine and the core registers are not affected. An access that the
@@ -578,14 +587,15 @@ standard-cell power at full load, 33.2% at partial load and 77.0% at idle.
 Size
 ----
 
-The plan first counted about 52,000 cells. The placed design at four array rows has
-80,716 standard cells (11,171 um2) in run closure-5, with clock tree, parent gates, delay
-padding, repair and hold buffers, and that count is now the planned size (run closure-1,
-before the parent gates, had 77,283, and run closure-6, with delay cells for hold, has
-78,747). Three rows would save about 6,400 cells but raise
-partial-load power to 55.1% of full load, so four rows stay (run rows). The split by unit
-comes from ``flow/unit_cells.py`` on the final database of run closure-5, which counts
-each buffer with the unit of most of its loads and finds one cell fewer than sign-off:
+The plan is about 52,000 placed cells. Release 1.2 places 79,900 standard cells (73,546
+synthesized), counting the clock tree, parent gates, delay padding, repair and hold
+buffers and 741 spare cells. That is 54% over the plan, and the miss stands in
+``signoff/pending``. The array, frame store, scorer, cell unit and normalizer are each
+far larger than planned. Three rows would save about 6,400 cells but raise partial-load
+power to 55.1% of full load, so four rows stay (run rows). The table splits the 80,716
+placed cells (11,171 um2) of run closure-5 by unit. It comes from ``flow/unit_cells.py``
+on the final database of that run, which counts each buffer with the unit of most of its
+loads and finds one cell fewer than sign-off:
 
 ==================== ======== ==========
 Unit                 Cells    Area (um2)

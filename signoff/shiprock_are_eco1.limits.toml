@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 104000
+cells = 52000
 
 [timing]
 max_delay_ns = 0.943

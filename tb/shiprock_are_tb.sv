@@ -1696,6 +1696,7 @@ module shiprock_are_tb;
       "one_frame": test_gapped("one_frame", 1'b1);
       "saturate": test_gapped("saturate", 1'b0);
       "rescale": test_gapped("rescale", 1'b0);
+      "rq_shift": test_gapped("rq_shift", 1'b0);
       "small": test_gapped("small", 1'b0);
       "registers": test_registers();
       "resets": test_resets();

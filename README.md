@@ -30,17 +30,19 @@ change (`runs/eco1.rst`). A clean checkout of that commit ran `make signoff` in 
   constraints and timing models checked against sign-off (both checks pass, each failing
   on its bad inputs; manifest: commit d3f054f, uncommitted changes 0).
 
-Every bar set for release 1.2 is met (table below, and per bar in
-`runs/release-1.2.rst`). Setup at SS is +15.55 ps (bar +15), hold +7.12 ps at FF (bar
-+5), full-load standard-cell power 19.63 mW (bar 19.80) with partial load at 52.4% and
-idle at 12.7% (bars 53.0% and 13.0%), register skew 72.1 and 47.9 ps at SS and FF by the
-clock report (bar 80), port registers 36.9 ps from the mean (bar 47), clock-pin slew 41.8
-ps at TT (bar 60), 96.69% of registers behind a clock gate, SLVT at 10.14%, and the step
-cycles 197,240 and 67,192. The pin list of the ECO's database is byte-equal to release
-1.1's `doc/pins.csv`. The column "Release 1.2" comes from run release-1.2, the column
-"Release 1.1" from run release-1.1 (`runs/release-1.1.rst`); release 1.0's figures are in
-`runs/release-1.0.rst`. Release 1.1 stays buildable from c3cc25e, and main rebuilds its
-database as the ECO's start. Main after d3f054f changes only documents and records.
+Every bar set for release 1.2 is met except the size target of about 52,000 placed cells,
+which is missed (79,900 placed, 54% over, `signoff/pending`). The table below and
+`runs/release-1.2.rst` give each bar. Setup at SS is +15.55 ps (bar +15), hold +7.12 ps
+at FF (bar +5), full-load standard-cell power 19.63 mW (bar 19.80) with partial load at
+52.4% and idle at 12.7% (bars 53.0% and 13.0%), register skew 72.1 and 47.9 ps at SS and
+FF by the clock report (bar 80), port registers 36.9 ps from the mean (bar 47), clock-pin
+slew 41.8 ps at TT (bar 60), 96.69% of registers behind a clock gate, SLVT at 10.14%, and
+the step cycles 197,240 and 67,192. The pin list of the ECO's database is byte-equal to
+release 1.1's `doc/pins.csv`. The column "Release 1.2" comes from run release-1.2, the
+column "Release 1.1" from run release-1.1 (`runs/release-1.1.rst`); release 1.0's figures
+are in `runs/release-1.0.rst`. Release 1.1 stays buildable from c3cc25e, and main
+rebuilds its database as the ECO's start. Main after d3f054f changes only documents and
+records.
 
 Release 1.1 comes from a clock gate for the frame store's bank and byte selects, delay
 cells in the clock pads and in hold repair, port hold margins from measured correlation,
@@ -59,7 +61,7 @@ capture, after trimming the register skew to 72 ps (`runs/release-1.1-trials.rst
 | Scores bit-exact against the model | all runs | every bench run, the ERR_INFO run among them, RTL and both netlists | every bench run, RTL and both netlists | sign-off bench, gatesim |
 | Line and branch coverage | 90% | 99.7%, 98.0% | 99.7%, 98.0% | sign-off coverage |
 | Mutants caught | 85% and 70% | 93.3% (28 of 30) and 100% (20 of 20), the two survivors outside the new logic (doc/verification.rst) | 93.3% and 100%, 2 survivors shown equivalent in doc/verification.rst | sign-off mutants |
-| Cells | planned size (doc/specification.rst, Size) | 73,546 synthesized; 79,900 placed (78,747, 412 new, 741 spares) | 73,780 synthesized, 78,747 placed | sign-off size, placement |
+| Cells | about 52,000 placed (specification, Size) | 79,900 placed (78,747, 412 new, 741 spares), 54% over, not met; 73,546 synthesized | 78,747 placed, 51% over, not met; 73,780 synthesized | sign-off size, placement |
 | Starting utilization | 54% | release 1.1's floorplan, 58.1% routed | 54.0% at the floorplan, 57.8% routed | flow floorplan, sign-off placement |
 | Outline | about 2:1, die at most 50,700 um2 | 316.332 x 159.840 um, 50,563 um2 (1.98:1), frozen | 316.332 x 159.840 um, 50,563 um2 (1.98:1) | sign-off goals and frozen, `flow/check_targets.py` |
 | Setup, func, SS / TT / FF | 0 (release 1.2: +15 ps at SS) | +15.55 / +159 / +208 ps | +16.59 / +162 / +210 ps | sign-off slack |
@@ -164,6 +166,10 @@ The design is one flat level, so flat timing across a hierarchy does not apply.
 
 The run records in `runs/` give the causes.
 
+- The block misses its size target of about 52,000 placed cells: release 1.2 places
+  79,900 (73,546 synthesized), 54% over, and `signoff/pending` lists the miss. The array,
+  frame store, scorer, cell unit and normalizer are each far larger than the plan's
+  split (doc/specification.rst, Size).
 - Release 1.1's register skew is closed by clock swaps at the end of the flow (20 clock
   cells), not by the tree, which leaves about 81 ps at the swap stage's entry: its
   tolerances add up, and the ungated groups' last pads come out late
@@ -201,17 +207,19 @@ The run records in `runs/` give the causes.
 | 1.0 | e20ea60 (run); a24850c (hand-off) | release-1.0 (`runs/release-1.0.rst`) | `SIGNOFF PASS`, 29 passed, 5 not applicable | `SIGNOFF PASS`, 29 passed, 5 not applicable | all pass, each failing on its bad input; hand-off SDC and model checks pass |
 | pre-release build | 04691f1 | closure-1 (`runs/closure-1.rst`) | `SIGNOFF FAIL` (slack open; clocks, electrical and record failed) | `SIGNOFF FAIL` | power failed (21.2% idle, 59.7% partial) |
 
-Release 1.2 meets every bar set for it: both designs signed off from one clean-checkout
-`make signoff` with their record checks passing, `--release` on the ECO, release 1.1's
-bars on the ECO's database (setup +15.55 ps at SS against +15, hold +7.12 ps against
-+5, partial load 52.4% against 53.0%, idle 12.7% against 13.0%, full load 19.63 mW
-against 19.80, register skew 72.1 and 47.9 ps against 80, port registers 36.9 ps against
-47, clock-pin slew 41.8 ps against 60, clock gating 96.69%, SLVT 10.14%, the step cycles
-unchanged) and the pins byte-equal to release 1.1's. `runs/signoff.csv` holds run
-eco1-trial-7's figures for `shiprock_are_eco1`, against which run release-1.2 passed its
-record check.
+Apart from the size target of about 52,000 placed cells, which is missed (79,900 placed,
+54% over, `signoff/pending`), release 1.2 meets every bar set for it: both designs signed
+off from one clean-checkout `make signoff` with their record checks passing, `--release`
+on the ECO, release 1.1's bars on the ECO's database (setup +15.55 ps at SS against +15,
+hold +7.12 ps against +5, partial load 52.4% against 53.0%, idle 12.7% against 13.0%,
+full load 19.63 mW against 19.80, register skew 72.1 and 47.9 ps against 80, port
+registers 36.9 ps against 47, clock-pin slew 41.8 ps against 60, clock gating 96.69%,
+SLVT 10.14%, the step cycles unchanged) and the pins byte-equal to release 1.1's.
+`runs/signoff.csv` holds run eco1-trial-7's figures for `shiprock_are_eco1`, against
+which run release-1.2 passed its record check.
 
-Release 1.1 meets the bars set for it on top of release 1.0's targets: partial load at
+Release 1.1 misses the size target of about 52,000 placed cells (78,747 placed, 51%
+over) and meets the bars set for it on top of release 1.0's targets: partial load at
 most 53% of full load (52.4%) and idle at most 13% (12.7%), full-load standard-cell power
 no higher than release 1.0's 21.19 mW (19.60 mW), setup at least +15 ps at SS (+16.59 ps),
 hold at least +5 ps at every corner in both modes (+7.13 ps), register skew within 80 ps
