@@ -11,12 +11,16 @@ SIGNOFF := signoff run $(CONFIG) -j $(JOBS)
 PLACED  := build/flow/8_scan_stitch.odb
 SYNTH   := build/flow/1_synth.v
 
-.PHONY: eco1 own-eco1 eco1-src eco1-ci ci cases test-model bench synth xcheck place place-checks floorplan-check early signoff views clean scan-shift scan-shift-bad own power power-bad handoff
+# Logic ECOs in the order they stack, and the one whose database is the hand-off
+ECOS     := eco1 eco2
+LAST_ECO := eco2
+
+.PHONY: $(ECOS) $(addprefix own-,$(ECOS)) $(addsuffix -ci,$(ECOS)) eco-src requant-unit rebuild-sums ci cases test-model bench synth xcheck place place-checks floorplan-check early signoff views clean scan-shift scan-shift-bad own power power-bad handoff
 
 # The RTL checks of the sign-off command run beside synthesis and placement, and
 # the checks of the placed design beside each other, so the flow sets the pace.
 ci:
-	$(MAKE) --no-print-directory -j 4 --output-sync=target test-model bench place-checks floorplan-check early xcheck eco1-ci
+	$(MAKE) --no-print-directory -j 4 --output-sync=target test-model bench place-checks floorplan-check early xcheck eco1-ci eco2-ci requant-unit
 
 # reference model and case files
 cases:
@@ -28,6 +32,20 @@ test-model:
 # RTL checks of the sign-off command: lock, design description, bench, mutants, coverage
 bench:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench
+
+# requantizer alone against the arithmetic rule at every shift and phase, with
+# ECO 2's mend; without it (ECO 1's sources) the check must fail at S = 49, and
+# with a rounding-constant bit decoded from the wrong shift at S = 39
+requant-unit:
+	mkdir -p build/requant
+	python3 tests/requant/run_requant.py --work build/requant/eco2 --patch eco/eco1/rtl.patch --patch eco/eco2/rtl.patch
+	! python3 tests/requant/run_requant.py --work build/requant/eco1 --patch eco/eco1/rtl.patch > build/requant/eco1.log 2>&1
+	grep -q "^miss: .* S 49 " build/requant/eco1.log
+	grep -q "REQUANT FAIL" build/requant/eco1.log
+	! python3 tests/requant/run_requant.py --work build/requant/round_half_39 --patch eco/eco1/rtl.patch --patch eco/eco2/rtl.patch \
+	  --patch tests/cases/requant_round_half_39.patch > build/requant/round_half_39.log 2>&1
+	grep -q "^miss: .* S 39 " build/requant/round_half_39.log
+	grep -q "REQUANT FAIL" build/requant/round_half_39.log
 
 # four-state reset check on the synthesized netlist
 xcheck: synth
@@ -52,7 +70,7 @@ floorplan-check: place
 early: place
 	$(SIGNOFF) --early $(PLACED) --out build/signoff/ci_early
 
-# The own checks write under OWN, build for release 1.1 and build/eco1 for ECO 1
+# The own checks write under OWN, build for release 1.1 and build/ECO for an ECO
 OWN ?= build
 
 # scan shift simulation through every chain of the routed netlist
@@ -90,73 +108,102 @@ power-bad: $(POWER_NETLIST) $(POWER_SPEF)
 own: scan-shift scan-shift-bad xcheck power power-bad
 	$(FLOW) check_targets test_targets_check clock_tree_report test_clock_tree_report
 
-# ECO 1 on the rebuilt database of release 1.1: the ECO's stages and views, its
-# sign-off and its own checks
-ECO1        := $(MAKE) --no-print-directory -f flow/eco1.mk
-ECO1_DIR    := build/eco1/flow
-ECO1_FLOW   := $(MAKE) --no-print-directory -f flow/Makefile BUILD_DIR=$(abspath $(ECO1_DIR)) \
-               DESIGN_JSON=$(abspath eco/eco1/design.json) -o $(abspath $(ECO1_DIR)/15_eco.odb)
-ECO1_OWN    := OWN=build/eco1 NETLIST=$(ECO1_DIR)/final.v CHAINS=$(ECO1_DIR)/scan_chains_ordered.txt \
-               SYNTH=$(ECO1_DIR)/1_synth.v POWER_NETLIST=$(ECO1_DIR)/final.v \
-               POWER_SPEF=$(ECO1_DIR)/views/shiprock_are_slow.spef POWER_DESIGN=eco/eco1/design.json
-SIGNOFF_ECO1 := signoff run signoff/shiprock_are_eco1.toml -j $(JOBS)
+# Logic ECOs, each on the final database of the one before: ECO 1 on the rebuilt
+# database of release 1.1, ECO 2 on ECO 1's. Each has its stages and views,
+# sign-off and own checks, and the last one's database is the hand-off.
+eco_make    = $(MAKE) --no-print-directory -f flow/eco.mk ECO=$(1)
+eco_flow    = $(MAKE) --no-print-directory -f flow/Makefile BUILD_DIR=$(abspath build/$(1)/flow) \
+              DESIGN_JSON=$(abspath eco/$(1)/design.json) -o $(abspath build/$(1)/flow/15_eco.odb)
+eco_own     = OWN=build/$(1) NETLIST=build/$(1)/flow/final.v CHAINS=build/$(1)/flow/scan_chains_ordered.txt \
+              SYNTH=build/$(1)/flow/1_synth.v POWER_NETLIST=build/$(1)/flow/final.v \
+              POWER_SPEF=build/$(1)/flow/views/shiprock_are_slow.spef POWER_DESIGN=eco/$(1)/design.json
+eco_signoff = signoff run signoff/shiprock_are_$(1).toml -j $(JOBS)
 
-eco1:
-	$(ECO1) all
-	$(ECO1_FLOW) views
+$(ECOS):
+	$(call eco_make,$@) all
+	$(call eco_flow,$@) views
 
-own-eco1:
-	$(MAKE) -k own $(ECO1_OWN) FLOW='$(ECO1_FLOW)'
+$(addprefix own-,$(ECOS)): own-%:
+	$(MAKE) -k own $(call eco_own,$*) FLOW='$(call eco_flow,$*)'
 
-# full rebuild to GDS of release 1.1 and ECO 1, the hand-off views, every
-# sign-off check and the own checks of both
+# Full rebuild of release 1.1 and of each ECO, and the sign-off and own checks of
+# the designs that SIGNED names (base for release 1.1, or an ECO): the last ECO's
+# by default, whose database is the hand-off, or each level with
+# SIGNED="base eco1 eco2". A level that is not signed off is built to its final
+# database alone, and each level's final DEF and netlist must equal the recorded
+# run's (runs/rebuild.sha256), so that every ECO starts from the released
+# database of the one before.
 # Each design's own checks run beside its sign-off, which reads only the final
-# database and GDS, and print their log once both have ended. The ECO's stages
-# start after both, since its route alone takes about 41 GB at 8 threads.
+# database and GDS, and print their log once both have ended. The next ECO's
+# stages start after both, since an ECO's route alone takes about 41 GB at 8
+# threads.
+SIGNED       ?= $(LAST_ECO)
+REBUILD_SUMS := runs/rebuild.sha256
+rebuild_check = grep -v '^\#' $(REBUILD_SUMS) | grep ' build/$(1)' | sha256sum --check --strict
+
 signoff:
-	$(FLOW) all views
-	mkdir -p build/eco1
+	if test -n "$(filter base,$(SIGNED))"; then $(FLOW) all views; else $(FLOW) finish; fi
 	status=0; \
-	$(MAKE) -k own > build/own.log 2>&1 & own=$$!; \
-	$(SIGNOFF) || status=$$?; wait $$own || status=1; cat build/own.log; \
-	$(MAKE) eco1 || status=1; \
-	$(MAKE) -k own-eco1 > build/eco1/own.log 2>&1 & own=$$!; \
-	$(SIGNOFF_ECO1) || status=1; wait $$own || status=1; cat build/eco1/own.log; \
+	$(call rebuild_check,flow/) || status=1; \
+	if test -n "$(filter base,$(SIGNED))"; then \
+	  $(MAKE) -k own > build/own.log 2>&1 & own=$$!; \
+	  $(SIGNOFF) || status=1; wait $$own || status=1; cat build/own.log; \
+	fi; \
+	for eco in $(ECOS); do \
+	  mkdir -p build/$$eco; \
+	  case " $(SIGNED) " in *" $$eco "*) signed=1;; *) signed=0;; esac; \
+	  if test $$signed = 1; then $(MAKE) $$eco; else $(MAKE) --no-print-directory -f flow/eco.mk ECO=$$eco final; fi \
+	    || { status=1; break; }; \
+	  $(call rebuild_check,$$eco/flow/) || status=1; \
+	  if test $$signed = 1; then \
+	    $(MAKE) -k own-$$eco > build/$$eco/own.log 2>&1 & own=$$!; \
+	    signoff run signoff/shiprock_are_$$eco.toml -j $(JOBS) || status=1; wait $$own || status=1; \
+	    cat build/$$eco/own.log; \
+	  fi; \
+	done; \
 	exit $$status
 
-# Hand-off to chip integration from ECO 1's final database: GDS, LEF, Liberty and
+# The record of runs/rebuild.sha256, written from a run's build folder
+rebuild-sums:
+	{ echo "# generated by make rebuild-sums from run $(RUN), final DEF and netlist of each level"; \
+	  sha256sum build/flow/final.def build/flow/final.v $(foreach eco,$(ECOS),build/$(eco)/flow/final.def build/$(eco)/flow/final.v); \
+	} > $(REBUILD_SUMS)
+
+# Hand-off to chip integration from the last ECO's final database: GDS, LEF, Liberty and
 # SPEF at SS and FF, netlist, the SDC of each mode, pin list, scan chains and
 # power figures, with a manifest. RUN names the run that made the database.
 HANDOFF       := build/handoff
-FINAL_ODB     := $(abspath $(ECO1_DIR)/final.odb)
-POWER_SUMMARY := build/eco1/power/summary.json
-VIEWS         := $(ECO1_DIR)/views
+LAST_DIR      := build/$(LAST_ECO)/flow
+LAST_FLOW     := $(call eco_flow,$(LAST_ECO))
+FINAL_ODB     := $(abspath $(LAST_DIR)/final.odb)
+POWER_SUMMARY := build/$(LAST_ECO)/power/summary.json
+VIEWS         := $(LAST_DIR)/views
 
-SIGNOFF_RUN   := $(abspath build/signoff/shiprock_are_eco1)
-PORT_DIR      := $(ECO1_DIR)/port_timing
+SIGNOFF_RUN   := $(abspath build/signoff/shiprock_are_$(LAST_ECO))
+PORT_DIR      := $(LAST_DIR)/port_timing
 
 # The hand-off is built from the final database and sign-off's run of it. The
 # port timing sessions read sign-off's libraries and parasitics, and its
 # database must be the final one. Four sessions run at a time, three threads each.
 handoff:
 	test -n "$(RUN)" || { echo "error: name the run of the final database, make handoff RUN=..."; exit 1; }
-	test -f $(FINAL_ODB) -a -f $(ECO1_DIR)/final.gds -a -f $(ECO1_DIR)/final.v -a -f $(ECO1_DIR)/scan_chains_ordered.txt
-	test $(POWER_SUMMARY) -nt $(ECO1_DIR)/final.v || { echo "error: $(POWER_SUMMARY) is missing or older than the final netlist, run make own-eco1"; exit 1; }
-	$(ECO1) -q $(FINAL_ODB) $(abspath $(ECO1_DIR)/final.gds) || { echo "error: the final database or GDS is older than its sources"; exit 1; }
+	test -f $(FINAL_ODB) -a -f $(LAST_DIR)/final.gds -a -f $(LAST_DIR)/final.v -a -f $(LAST_DIR)/scan_chains_ordered.txt
+	test $(POWER_SUMMARY) -nt $(LAST_DIR)/final.v || { echo "error: $(POWER_SUMMARY) is missing or older than the final netlist, run make own-$(LAST_ECO)"; exit 1; }
+	$(call eco_make,$(LAST_ECO)) -q $(FINAL_ODB) $(abspath $(LAST_DIR)/final.gds) || { echo "error: the final database or GDS is older than its sources"; exit 1; }
 	cmp -s $(SIGNOFF_RUN)/layout/final.odb $(FINAL_ODB) || { echo "error: sign-off's run in $(SIGNOFF_RUN) is not of the final database, run make signoff"; exit 1; }
-	$(ECO1_FLOW) views
+	$(LAST_FLOW) views
 	rm -rf $(PORT_DIR)
-	$(ECO1_FLOW) -j 4 SIGNOFF_RUN=$(SIGNOFF_RUN) HANDOFF_RUN=$(RUN) check_handoff_sdc check_models
+	$(LAST_FLOW) -j 4 SIGNOFF_RUN=$(SIGNOFF_RUN) HANDOFF_RUN=$(RUN) check_handoff_sdc check_models
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	$(ECO1_FLOW) pin_table PIN_LIST=$(abspath $(HANDOFF))/shiprock_are_pins.csv
+	$(LAST_FLOW) pin_table PIN_LIST=$(abspath $(HANDOFF))/shiprock_are_pins.csv
 	diff -q doc/pins.csv $(HANDOFF)/shiprock_are_pins.csv || { echo "error: doc/pins.csv differs from the final database, run make -f flow/Makefile pin_table and commit it"; exit 1; }
-	cp $(ECO1_DIR)/final.gds $(HANDOFF)/shiprock_are.gds
+	cp $(LAST_DIR)/final.gds $(HANDOFF)/shiprock_are.gds
 	cp $(VIEWS)/shiprock_are.lef $(VIEWS)/shiprock_are.v $(HANDOFF)/
 	for corner in slow fast; do cp $(PORT_DIR)/shiprock_are_$$corner.lib $(PORT_DIR)/shiprock_are_$${corner}_min.lib $(VIEWS)/shiprock_are_$$corner.spef $(HANDOFF)/; done
 	for mode in func shift; do for corner in SS:slow TT:typical FF:fast; do \
 	  cp $(PORT_DIR)/handoff_$${mode}_$${corner%%:*}.sdc $(HANDOFF)/shiprock_are_$${mode}_$${corner#*:}.sdc; done; done
-	cp $(ECO1_DIR)/scan_chains_ordered.txt $(HANDOFF)/shiprock_are_scan_chains.txt
+	cp $(LAST_DIR)/scan_chains_ordered.txt $(HANDOFF)/shiprock_are_scan_chains.txt
 	cp $(POWER_SUMMARY) $(HANDOFF)/shiprock_are_power.json
 	commit=$$(git rev-parse HEAD); changes=$$(git status --porcelain --untracked-files=no | wc -l); \
 	cd $(HANDOFF) && { \
@@ -166,20 +213,24 @@ handoff:
 	} > manifest.tsv
 	cat $(HANDOFF)/manifest.tsv
 
-# ECO 1's model tests and the RTL checks of its sign-off configuration, on the
-# patched copy of the sources
-eco1-ci: eco1-src
-	python3 -m pytest -q $(ECO1_SRC)/tests
-	$(SIGNOFF_ECO1) --only lock,design,bench --out build/signoff/ci_eco1_bench
+# Each ECO's model tests and the RTL checks of its sign-off configuration, on
+# the patched copy of the sources
+$(addsuffix -ci,$(ECOS)): %-ci:
+	$(MAKE) --no-print-directory eco-src ECO=$*
+	python3 -m pytest -q build/$*/src/tests
+	$(call eco_signoff,$*) --only lock,design,bench --out build/signoff/ci_$*_bench
 
-# ECO 1: the patched copy of the sources
-ECO1_SRC := build/eco1/src
-
-eco1-src:
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb model tests $(ECO1_SRC)/
-	for patch in eco/eco1/*.patch; do patch -p1 --quiet --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch; done
+# The patched copy of the sources of ECO, with the patches of each ECO up to it
+# applied in turn
+eco-src:
+	test -n "$(filter $(ECO),$(ECOS))" || { echo "error: name the ECO, make eco-src ECO=..."; exit 1; }
+	rm -rf build/$(ECO)/src
+	mkdir -p build/$(ECO)/src
+	cp -r rtl tb model tests build/$(ECO)/src/
+	for eco in $(ECOS); do \
+	  for patch in eco/$$eco/*.patch; do patch -p1 --quiet --no-backup-if-mismatch -d build/$(ECO)/src < $$patch; done; \
+	  test $$eco != $(ECO) || break; \
+	done
 
 clean:
 	rm -rf build/*

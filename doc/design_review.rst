@@ -8,8 +8,9 @@ to 26 come from a reading of runs full-pass and full-pass-eco, case 27 from run
 closure-1, cases 28 and 29 from run closure-2, case 30 from run closure-3, case 31 from run
 closure-4, cases 32 and 33 from the hand-off and run release-1.0, cases 34 to 36 from
 the power and hold studies on release-1.0 (``runs/release-1.1-trials.rst``), case 37
-from run closure-6, and cases 39 to 42 from a reading of the ECO 1 plan against the
-sign-off command's ECO rules and run records. The RTL change
+from run closure-6, cases 39 to 42 from a reading of the ECO 1 plan against the
+sign-off command's ECO rules and run records, and cases 43 to 46 from the requantizer
+fault of releases 1.1 and 1.2 and the ECO 2 plan. The RTL change
 of case 34 was read against the specification and checked by a side-by-side simulation
 before it was taken. Each row gives the failing case, its
 severity, the fix taken into the specification, and the test or run that covers it.
@@ -397,3 +398,36 @@ Bench runs are named as in the verification document.
      - Route trials in ``runs/eco1.rst``, ``tests/test_eco1_markers.py``, and the bars
        of the clean-checkout run release-1.2 (routed in attempt 1, setup +15.55 ps and
        hold +7.12 ps by sign-off, ``runs/release-1.2.rst``)
+   * - 43
+     - The requantizer carries the rounding constant in the tree's 49 bits, so at
+       ``S = 49`` the constant lands on the sign bit and from ``S = 50`` up a negative
+       product's constant does not fit: results of -1 where 0 is due, in every phase.
+     - serious
+     - ECO 2: for every shift from 49 up the constant is that of ``S = 48``, which keeps
+       the sum in ``[0, 2^48)``; only the first stage's sum bits 47 and 48 and carry
+       bit 48 change.
+     - Bench run rq_shift (fails without the mend), ``make requant-unit``
+   * - 44
+     - Only VOCAB's results reach the score words unchanged: a -1 of an earlier phase is
+       rounded away by the next phase, and a phase at ``S >= 48`` gives 0 whatever its
+       input, so one case shows one VOCAB shift alone.
+     - moderate
+     - The requantizer is also checked alone, at every shift from 0 to 63 in all five
+       phases, against the arithmetic rule.
+     - ``make requant-unit``, which fails on ECO 1's sources and on the surviving
+       mutant of the new line (``runs/eco2.rst``)
+   * - 45
+     - Sign-off allows twelve bench runs, and ECO 1's list has twelve.
+     - moderate
+     - The partial-load run leaves ECO 2's list for run rq_shift. It stays in the own
+       power check, which runs it on the routed netlist and requires ``BENCH PASS``.
+     - ``tests/power`` in ``make own-eco2``
+   * - 46
+     - A third level makes one ``make signoff`` of every level longer than a working
+       session on a slow machine, and ECO 2 must start from the released database of
+       ECO 1, itself on the released database of release 1.1.
+     - moderate
+     - ``make signoff`` builds the lower levels to their final databases only and
+       checks their final DEF and netlist byte-equal to a recorded run
+       (``runs/rebuild.sha256``); ``SIGNED`` also signs them off.
+     - The rebuild check of ``make signoff``

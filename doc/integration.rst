@@ -457,6 +457,12 @@ For the chip:
   781 port slacks equalled sign-off's at SS and FF, all 2,948 arcs of each corner
   passed, and the bad model edits failed with exactly three misses at each corner.
 
+- The requantizer is wrong for shifts from 49 to 63 in every phase, in release 1.2 as
+  in release 1.1. At ``S = 49`` a product of 0 or more gives -1 in place of 0, and from
+  50 up a negative product does. Every result is due to be 0 for ``S >= 48``
+  (SHIPROCK-ARE specification, Requantization), and ``S = 48`` gives it, so software
+  that writes an ``RQ_<phase>`` register must write a shift of at most 48.
+
 Where run release-1.2's figures differ from run release-1.1's above:
 
 ========================================= ========================== ==========================

@@ -74,7 +74,8 @@ Requantization
 Each phase that writes a result has a register ``RQ_<phase>`` with an unsigned 16-bit
 multiplier ``M`` and a 6-bit shift ``S`` (0 to 63). The result of an accumulator
 ``a`` is ``SAT_w(RHAZ(a * M, S))``, where ``a * M`` is the exact 48-bit signed product
-and the width ``w`` is fixed by the phase.
+and the width ``w`` is fixed by the phase. Because ``|a * M| < 2^47``, every result is 0
+for ``S >= 48``.
 
 ======== ======= ======================================================
 Phase    ``w``   Result format
@@ -248,7 +249,10 @@ come before the drain has issued its last slot. Every phase but CONTEXT has ``K 
 the drain has room.
 
 The requantizer takes one slot a cycle in a fixed-latency pipeline, with the 32 x 16
-product cut after its partial-product tree. In QUERY and CONTEXT it packs the INT8
+product cut after its partial-product tree. The rounding constant enters that tree as one
+more term, in the tree's 49 bits. For every shift from 49 up it is the constant of
+``S = 48``, which keeps the sum between 0 and ``2^48`` so that the shifts give 0, since
+``2^(S-1)`` itself would not fit. In QUERY and CONTEXT it packs the INT8
 results of rows ``2m`` and ``2m + 1`` into state word ``192 + m`` and requests the write
 when the slot of row ``2m + 1`` and hypothesis 7 passes.
 

@@ -183,6 +183,9 @@ small       3     11     0xFF   2     1                  8      Cheap case for r
                                                                  back-pressure runs
 rescale     2     37     0xFF   2     1                  8      Rescales whose exact product reaches
                                                                  the score words
+rq_shift    3     11     0xFF   2     1                  8      Case small with RQ_QUERY at S 49 and
+                                                                 RQ_VOCAB at S 63 (M 65,535), where
+                                                                 every logit is 0
 =========== ===== ====== ====== ===== ================== ====== ======================================
 
 In the saturate case hypothesis 0 takes a target whose logit is -32,768 while the
@@ -379,6 +382,48 @@ lock,design,bench,mutants,coverage``) all twelve runs passed in 22.3 s of simula
 mutants caught 28 of 30 (two survivors outside the new logic, in the normalizer and the
 score port) and 20 of 20 in control logic, and coverage reached 99.69% of lines and
 97.99% of branches. None of the drawn mutants fell in the new logic.
+
+ECO 2 bench
+-----------
+
+ECO 2 (the requantizer's rounding constant for shifts from 49 up) has its copy of the
+bench under ``build/eco2/src``, with ECO 1's patches, named in ``eco/eco2/design.json``.
+Sign-off allows twelve runs, so the partial-load run leaves its list for the run rq_shift
+and stays in the own power check, which runs it on the routed netlist and requires
+``BENCH PASS`` there (``tests/power``). The RTL and the synthesized netlist no longer run it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Run
+     - Plusargs
+     - What it checks
+   * - rq_shift
+     - ``+test=rq_shift +seed=19``
+     - Case rq_shift with gaps. Every result of QUERY and VOCAB is 0, so each score
+       word carries twice the step score of eleven equal logits. Without the mend the
+       run fails with six of its eight words wrong, the first 0x00000002ffb34c00 against
+       0x00000002ffb35c00
+
+Only VOCAB's results reach the score words unchanged. A result of -1 in place of 0 in an
+earlier phase moves the next phase's accumulators by less than its shift rounds away,
+and a phase at ``S >= 48`` gives 0 whatever its input, so the run shows the fault of
+VOCAB at ``S = 63`` and not that of QUERY at 49. The requantizer's own check covers
+every shift and phase.
+
+Requantizer check
+-----------------
+
+``make requant-unit`` (``tests/requant``) runs the requantizer alone in Icarus Verilog
+with a stand-in model of the clock-gating cell. For every shift from 0 to 63 it sends 400
+slots, with the accumulator and multiplier at their extremes and at random, across the
+five phases, and compares each result with ``SAT_w(RHAZ(a * M, S))`` three cycles later.
+It must pass on ECO 2's sources (25,600 slots, no miss) and fail on two bad inputs:
+ECO 1's sources, without the mend (2,766 misses, first at ``S = 49``), and ECO 2's with
+``tests/cases/requant_round_half_39.patch``, which decodes bit 39 of the rounding
+constant from ``S = 39`` in place of 40. That is the one survivor of sign-off's mutants in
+the new line: no case shifts VOCAB by 39 or 40, so no score word shows it.
 
 Mutants and coverage
 --------------------

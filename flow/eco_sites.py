@@ -8,7 +8,7 @@ import sys
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco1_route import wire_shapes  # noqa: E402
+from eco_route import wire_shapes  # noqa: E402
 
 FREE, OCCUPIED, WIRED = 0, 1, 2
 LOW_LAYERS = {"M1", "M2", "V1", "V2"}
@@ -158,7 +158,7 @@ class SiteMap:
             if self.state[row][site] == OCCUPIED:
                 continue
             self.refills += 1
-            inst = odb.dbInst_create(self.block, single, f"eco1_fill_{self.refills}")
+            inst = odb.dbInst_create(self.block, single, f"{os.environ['ECO_NAME']}_fill_{self.refills}")
             inst.setOrient(orient)
             inst.setLocation(self.rows[row].getOrigin()[0] + site * self.site_width, self.rows[row].getOrigin()[1])
             inst.setPlacementStatus("PLACED")

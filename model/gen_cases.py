@@ -24,6 +24,11 @@ SATURATE_RANGE_STEP = 4
 RESCALE_SEED = 0x5C000000
 RESCALE_HITS = 2
 
+# Shifts past the 48-bit product, where every result is 0: QUERY at 49, whose
+# constant 2^48 would need a 50th bit, and VOCAB at 63
+RQ_SHIFT_QUERY = (49 << 16) | 0xFFFF
+RQ_SHIFT_VOCAB = (63 << 16) | 0xFFFF
+
 
 def array_rows():
     text = (ROOT / "rtl" / "are_pkg.sv").read_text()
@@ -187,6 +192,10 @@ def build_cases(rows):
         case["rq"] = [engine.rq[phase] for phase in model.PHASES]
     cases["saturate"] = saturate_case(rows)
     cases["rescale"] = rescale_case(rows)
+    rq = list(cases["small"]["rq"])
+    rq[model.PHASES.index("QUERY")] = RQ_SHIFT_QUERY
+    rq[model.PHASES.index("VOCAB")] = RQ_SHIFT_VOCAB
+    cases["rq_shift"] = {**cases["small"], "rq": rq}
     return cases
 
 

@@ -84,6 +84,24 @@ def test_requant_uses_48_bit_product():
     assert as_int(model.requant(5, 0, 16)) == 0
 
 
+def test_requant_is_zero_past_the_product():
+    # |acc x M| < 2^47, so every shift from 48 up rounds every product to 0
+    for shift in range(48, 64):
+        for acc in (INT32_MIN, INT32_MAX, -1, 0, 1):
+            for width in (8, 16):
+                assert as_int(model.requant(acc, (shift << 16) | 0xFFFF, width)) == 0, (shift, acc, width)
+
+
+def test_rq_shift_case_registers():
+    case, _, expected = load_case("rq_shift")
+    query, vocab = (case["rq"][model.PHASES.index(phase)] for phase in ("QUERY", "VOCAB"))
+    assert (query >> 16, query & 0xFFFF) == (49, 0xFFFF)
+    assert (vocab >> 16, vocab & 0xFFFF) == (63, 0xFFFF)
+    # every logit is 0, so each of the two steps scores about -ln 11 for every hypothesis
+    step = model.log_prob(0, 11 * int(model.EXP_TABLE[0]), 0)
+    assert {model.split_score_word(word)["score"] for word in expected} == {2 * step}
+
+
 def test_accumulator_wraps():
     assert as_int(model.wrap32(1 << 31)) == INT32_MIN
     assert as_int(model.wrap32(-(1 << 31) - 1)) == INT32_MAX
@@ -298,7 +316,7 @@ def test_frame_stream_layout():
 
 # whole cases
 
-@pytest.mark.parametrize("name", ["small", "staggered", "one_frame", "one_live", "saturate", "rescale"])
+@pytest.mark.parametrize("name", ["small", "staggered", "one_frame", "one_live", "saturate", "rescale", "rq_shift"])
 def test_rows_agree(name):
     case, _, expected = load_case(name)
     for rows in (3, 4, 5):
@@ -404,7 +422,7 @@ def reference_words(case):
     return words
 
 
-@pytest.mark.parametrize("name", ["small", "staggered", "saturate"])
+@pytest.mark.parametrize("name", ["small", "staggered", "saturate", "rq_shift"])
 def test_scalar_reference_agrees(name):
     case, _, expected = load_case(name)
     assert reference_words(case) == expected
@@ -463,7 +481,7 @@ def test_live_exponent_sums_stay_above_a_table_entry(name):
 
 def test_case_expectations_in_files():
     counts = {"workload": 8, "short": 8, "partial": 2, "one_live": 1, "staggered": 8, "one_frame": 4,
-              "saturate": 2, "small": 8, "rescale": 8}
+              "saturate": 2, "small": 8, "rescale": 8, "rq_shift": 8}
     for name, count in counts.items():
         case, rows, expected = load_case(name)
         assert len(expected) == count and rows in (3, 4, 5)

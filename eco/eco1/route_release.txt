@@ -1,6 +1,6 @@
 # Held nets of release 1.1's database that ECO 1's route releases before its
-# first attempt and routes with the new and changed nets (flow/eco1.mk,
-# flow/eco1_route.py prerelease). Run eco1-trial-7's route loop released them
+# first attempt and routes with the new and changed nets (flow/eco.mk,
+# flow/eco_route.py prerelease). Run eco1-trial-7's route loop released them
 # in its attempts 1 to 3, each named by the router's markers against its
 # wiring, all near (93, 40) um, and routed clean in attempt 4 (runs/eco1.rst).
 # Releasing them at the start gives the first attempt the input of that

@@ -1,4 +1,4 @@
-# ECO 1: repair of the new logic before routing
+# Logic ECO: repair of the new logic before routing
 # Unchanged nets keep the start's extracted parasitics, and the changed and new
 # nets get placement estimates. Every cell and net of the start that the patch
 # left alone is dont_touch, so repair can only size the new cells and buffer the
@@ -73,9 +73,9 @@ report_new before
 
 # Repair
 # Flops and clock gates keep their masters: SDF* and ICG* are dont_use.
-repair_design -slew_margin $::env(ECO1_SLEW_MARGIN) -cap_margin $::env(ECO1_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO1_SETUP_MARGIN) -skip_buffer_removal -skip_last_gasp
-repair_timing -hold -hold_margin $::env(ECO1_HOLD_MARGIN) -skip_buffer_removal
+repair_design -slew_margin $::env(PATCH_SLEW_MARGIN) -cap_margin $::env(PATCH_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(PATCH_SETUP_MARGIN) -skip_buffer_removal -skip_last_gasp
+repair_timing -hold -hold_margin $::env(PATCH_HOLD_MARGIN) -skip_buffer_removal
 report_new after
 
 # Start cells keep their footprint

@@ -7,7 +7,7 @@ $block setMaxRoutingLayer [[ord::get_db_tech] getRoutingLayerCount]
 # A gcell grid of 2 um for the checker's tiles, from the die's corner or
 # moved by CHECK_GRID_OFFSET um. The checker gives markers along its tiles'
 # edges, which move with the grid, so the route is checked with two grids
-# (flow/eco1_route.py, new_markers).
+# (flow/eco_route.py, new_markers).
 if {[$block getGCellGrid] eq "NULL"} {
   odb::dbGCellGrid_create $block
 }

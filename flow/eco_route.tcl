@@ -4,16 +4,16 @@
 # metal, and only the listed nets' new wiring is copied back.
 set work [file rootname $::env(STAGE_OUTPUT)]_route
 file mkdir $work
-set python [list openroad -python -no_splash -exit -threads $::env(THREADS) $::env(FLOW_DIR)/eco1_route.py]
+set python [list openroad -python -no_splash -exit -threads $::env(THREADS) $::env(FLOW_DIR)/eco_route.py]
 
 # Held nets
 # A first session routes the listed nets globally over the held wiring as
 # special wires. Within a margin of those guides the held wiring then becomes
 # obstructions, against which the router checks every rule (see
-# flow/eco1_route.py), and stays special wiring elsewhere.
+# flow/eco_route.py), and stays special wiring elsewhere.
 exec {*}$python hold $::env(STAGE_INPUT) $::env(ECO_NETS) - $work/held_special.def >@ stdout 2>@ stderr
 exec env GUIDE_DEF=$work/held_special.def GUIDE_OUT=$work/guides.txt \
-  openroad -no_init -no_splash -exit -threads $::env(THREADS) $::env(FLOW_DIR)/eco1_guides.tcl >@ stdout 2>@ stderr
+  openroad -no_init -no_splash -exit -threads $::env(THREADS) $::env(FLOW_DIR)/eco_guides.tcl >@ stdout 2>@ stderr
 exec {*}$python hold $::env(STAGE_INPUT) $::env(ECO_NETS) $work/guides.txt $work/held.def >@ stdout 2>@ stderr
 
 # Scratch block
@@ -31,7 +31,7 @@ read_def $work/held.def
 # The guides of run eco1-trial-4's second session took one long net 19 um
 # away from the first's, into special wiring (two corner-spacing markers).
 set ::env(GUIDE_OUT) $work/guides_second.txt
-source $::env(FLOW_DIR)/eco1_global_route.tcl
+source $::env(FLOW_DIR)/eco_global_route.tcl
 foreach net [[ord::get_db_block] getNets] {
   $net clearGuides
 }
@@ -60,5 +60,5 @@ if {$antennas > 0} {
 }
 write_db $work/routed.odb
 # The splice into the patched database and the check of the spliced database
-# follow in sessions of their own (flow/eco1.mk), since this one still holds
+# follow in sessions of their own (flow/eco.mk), since this one still holds
 # the router's memory (run eco1-trial-4: killed at 42 GB during the check).

@@ -1,4 +1,4 @@
-# ECO 1: new cells into free sites nearest to where repair left them
+# Logic ECO: new cells into free sites nearest to where repair left them
 import os
 import sys
 

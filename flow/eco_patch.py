@@ -1,4 +1,4 @@
-# ECO 1 logic patch on the routed database
+# ECO logic patch on the routed database
 # The changed registers' fan-in cones are copied from the new synthesis, cell for
 # cell, and joined to the database at the registers and ports where they start.
 # New cells go into free sites near their logic, the new flops join the scan
@@ -16,7 +16,7 @@ import eco_netlist  # noqa: E402
 import eco_sites  # noqa: E402
 
 start_db, netlist_path, registers_path, chains_in, chains_out, output_db, nets_out, cells_out = sys.argv[1:9]
-clock_leaf = os.environ["ECO_CLOCK_NET"]
+prefix = os.environ["ECO_NAME"]
 
 # The start with its extracted parasitics at SS, for the slack of the nets that
 # the new logic taps
@@ -124,7 +124,7 @@ created_nets = {}
 def new_net(name):
     if name in created_nets:
         return created_nets[name]
-    net_name = name if block.findNet(database_name(name)) is None else f"eco1{name}"
+    net_name = name if block.findNet(database_name(name)) is None else f"{prefix}{name}"
     net = odb.dbNet_create(block, database_name(net_name))
     created_nets[name] = net
     touched.add(net.getName())
@@ -202,7 +202,7 @@ added = []
 added_names = set()
 for name in cone:
     master, pins = netlist.instances[name]
-    inst = create(master, f"eco1{name}")
+    inst = create(master, f"{prefix}{name}")
     added.append(inst)
     added_names.add(inst.getName())
 for name, inst in zip(cone, added):
@@ -234,6 +234,7 @@ for name in new:
         new_net(pins["GCLK"]).setSigType("CLOCK")
         if pins["CLK"] != "clk":
             raise SystemExit(f"error: {name} is not clocked by clk")
+        clock_leaf = os.environ["ECO_CLOCK_NET"]
         leaf = block.findNet(clock_leaf)
         if leaf is None or leaf.getSigType() != "CLOCK":
             raise SystemExit(f"error: clock net {clock_leaf} is not in the database")
@@ -298,55 +299,57 @@ def location(inst):
     return tuple(inst.getLocation())
 
 
-candidates = [c for c in chains if c[1] == "clk"]
-cap = -(-(sum(len(c[2]) for c in candidates) + len(new_flops)) // len(candidates))
-centre = (sum(location(f)[0] for f in new_flops) / len(new_flops), sum(location(f)[1] for f in new_flops) / len(new_flops))
-insertion = {}
-for chain in candidates:
-    points = [location(block.findInst(n)) for n in chain[2]]
-    costs = [(distance(points[i], centre) + distance(centre, points[i + 1]) - distance(points[i], points[i + 1]), i)
-             for i in range(len(points) - 1)]
-    insertion[chain[0]] = min(costs)
-remaining = list(new_flops)
-for chain in sorted(candidates, key=lambda c: insertion[c[0]]):
-    count = min(cap - len(chain[2]), len(remaining))
-    if count <= 0:
-        continue
-    cost, index = insertion[chain[0]]
-    before = block.findInst(chain[2][index])
-    after = block.findInst(chain[2][index + 1])
-    run = []
-    point = location(before)
-    remaining.sort(key=lambda f: distance(location(f), centre))
-    share = remaining[:count]
-    remaining = remaining[count:]
-    while share:
-        share.sort(key=lambda f: distance(location(f), point))
-        run.append(share.pop(0))
-        point = location(run[-1])
-    # The run is entered through a buffer of its own beside the chain, so that the
-    # detour is not driven by the chain's last hold cell. It drives the whole
-    # detour: in run eco1-trial-5 a BUFx2 drove 154 um of it, and the first new
-    # flop's scan input saw 338 ps at SS against the 320 ps limit (placement
-    # estimates had put it under the repair's margin).
-    source = after.findITerm("SI").getNet()
-    after.findITerm("SI").disconnect()
-    entry = create("BUFx6f_ASAP7_75t_R", f"eco1_scan_entry_{chain[0].strip('scan_in[]')}")
-    entry.setLocation(*after.getLocation())
-    entry.setPlacementStatus("PLACED")
-    connect(entry.findITerm("A"), source)
-    source = odb.dbNet_create(block, f"eco1_scan_run_{chain[0].strip('scan_in[]')}")
-    connect(entry.findITerm("Y"), source)
-    added.append(entry)
-    for flop in run:
-        connect(flop.findITerm("SI"), source)
-        source = flop.findITerm("QN").getNet()
-    connect(after.findITerm("SI"), source)
-    chain[2][index + 1:index + 1] = [f.getName() for f in run]
-    print(f"scan: {len(run)} flops into {chain[0]} after {before.getName()} (detour {cost / dbu:.1f} um), "
-          f"length {len(chain[2])}")
-if remaining:
-    raise SystemExit(f"error: {len(remaining)} new flops found no chain")
+# A patch without new flops leaves the chains as they are
+if new_flops:
+    candidates = [c for c in chains if c[1] == "clk"]
+    cap = -(-(sum(len(c[2]) for c in candidates) + len(new_flops)) // len(candidates))
+    centre = (sum(location(f)[0] for f in new_flops) / len(new_flops), sum(location(f)[1] for f in new_flops) / len(new_flops))
+    insertion = {}
+    for chain in candidates:
+        points = [location(block.findInst(n)) for n in chain[2]]
+        costs = [(distance(points[i], centre) + distance(centre, points[i + 1]) - distance(points[i], points[i + 1]), i)
+                 for i in range(len(points) - 1)]
+        insertion[chain[0]] = min(costs)
+    remaining = list(new_flops)
+    for chain in sorted(candidates, key=lambda c: insertion[c[0]]):
+        count = min(cap - len(chain[2]), len(remaining))
+        if count <= 0:
+            continue
+        cost, index = insertion[chain[0]]
+        before = block.findInst(chain[2][index])
+        after = block.findInst(chain[2][index + 1])
+        run = []
+        point = location(before)
+        remaining.sort(key=lambda f: distance(location(f), centre))
+        share = remaining[:count]
+        remaining = remaining[count:]
+        while share:
+            share.sort(key=lambda f: distance(location(f), point))
+            run.append(share.pop(0))
+            point = location(run[-1])
+        # The run is entered through a buffer of its own beside the chain, so that the
+        # detour is not driven by the chain's last hold cell. It drives the whole
+        # detour: in run eco1-trial-5 a BUFx2 drove 154 um of it, and the first new
+        # flop's scan input saw 338 ps at SS against the 320 ps limit (placement
+        # estimates had put it under the repair's margin).
+        source = after.findITerm("SI").getNet()
+        after.findITerm("SI").disconnect()
+        entry = create("BUFx6f_ASAP7_75t_R", f"{prefix}_scan_entry_{chain[0].strip('scan_in[]')}")
+        entry.setLocation(*after.getLocation())
+        entry.setPlacementStatus("PLACED")
+        connect(entry.findITerm("A"), source)
+        source = odb.dbNet_create(block, f"{prefix}_scan_run_{chain[0].strip('scan_in[]')}")
+        connect(entry.findITerm("Y"), source)
+        added.append(entry)
+        for flop in run:
+            connect(flop.findITerm("SI"), source)
+            source = flop.findITerm("QN").getNet()
+        connect(after.findITerm("SI"), source)
+        chain[2][index + 1:index + 1] = [f.getName() for f in run]
+        print(f"scan: {len(run)} flops into {chain[0]} after {before.getName()} (detour {cost / dbu:.1f} um), "
+              f"length {len(chain[2])}")
+    if remaining:
+        raise SystemExit(f"error: {len(remaining)} new flops found no chain")
 
 with open(chains_out, "w") as file:
     for scan_in, clock, members in chains:

@@ -1,4 +1,4 @@
-# ECO 1: threshold swaps of data cells on the patched and routed database
+# Logic ECO: threshold swaps of data cells on the patched and routed database
 # The same swaps as the frozen flow's swap stage, without its clock-cell swaps:
 # the ECO keeps every clock cell's master. Setup misses move their cells one
 # flavour faster, and hold misses one cell one flavour slower, round by round.

@@ -96,12 +96,12 @@ drop and the paths through the memories estimates. Insertion delay of the core c
 | `rtl/` | SystemVerilog, one module per file; `rtl/gen_tables.py` writes the two table modules |
 | `model/` | bit-exact Python reference model and the case generator |
 | `tb/` | self-checking top-level testbench |
-| `tests/` | model tests, case files, the four-state reset check, bad inputs for the project's own checks |
+| `tests/` | model tests, case files, the four-state reset check, the requantizer check, bad inputs for the project's own checks |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | OpenROAD and Yosys stages under make, Python on OpenDB for floorplan, macros, pins and scan |
-| `signoff/` | sign-off configurations of release 1.1 and ECO 1, the locked limits, the list of open items |
-| `eco/eco1/` | ECO 1: RTL, model and bench patches, the patched design's description, the changed registers |
-| `runs/` | run table, run records, layout picture |
+| `signoff/` | sign-off configurations of release 1.1, ECO 1 and ECO 2, the locked limits, the list of open items |
+| `eco/` | one folder for each ECO: its patches, the patched design's description, the changed registers and its stage settings |
+| `runs/` | run table, run records, layout picture, checksums of the rebuilt levels |
 
 ## Tools and commands
 
@@ -112,9 +112,11 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and the ASAP7 platfo
 The test command is `make ci`. It runs the model tests, the sign-off command's lock,
 design, bench, mutant and coverage checks, the flow through global placement and scan stitching
 with its constraint and floorplan checks, `signoff run --early` on the placed database,
-and the four-state reset check on the synthesized netlist. For ECO 1 it also applies the
-patches, runs the patched model's tests and the lock, design and bench checks of
-`signoff/shiprock_are_eco1.toml`. `.ci/run` installs pytest and numpy and calls it.
+and the four-state reset check on the synthesized netlist. For each ECO it also applies
+the patches, runs the patched model's tests and the lock, design and bench checks of
+`signoff/shiprock_are_eco1.toml` and `signoff/shiprock_are_eco2.toml`, and it runs the
+requantizer check (`make requant-unit`, `tests/requant`) with its two bad inputs.
+`.ci/run` installs pytest and numpy and calls it.
 
 Other targets: `make cases` regenerates the case files. `make -f flow/Makefile gds`
 runs the flow stages to `build/flow/final.gds` (synthesis, floorplan, macros, pins,
@@ -122,36 +124,40 @@ power grid, scan swap, global placement, scan stitching, detailed placement, clo
 clones, clock tree, scan order, hold, global route, detailed route, threshold-swap ECO,
 fill and GDS), each stage writing its own database, and `make -f flow/Makefile views`
 adds the hand-off views under `build/flow/views`: SPEF and Liberty at SS and FF, LEF and
-netlist. `make signoff` rebuilds all of that from a clean checkout, runs
-`signoff run signoff/shiprock_are.toml` with every check in both modes at SS, TT and FF,
-and then the project's own checks (`make own`): the scan shift through every chain
-(`tests/scan`), the four-state reset check, the standard-cell power of the full, partial
-and idle runs (`tests/power`), clock gating, SLVT share and outline
-(`flow/check_targets.py`) and the clock tree's insertion delay and skew at SS and FF against the
-plan's budget, on the final database's extraction (`flow/report_clock_tree.tcl`). Each own check also runs once on its
-committed bad input and must fail there. In run release-1.1 the whole `make signoff` took
-2 h 20 min: the flow 83 minutes at 12 threads, sign-off 31 minutes and the own checks 26
-minutes, and detailed routing peaked at 30.6 GB of memory (2 h 27 min in run
-release-1.0). In run release-1.2, with ECO 1 after it, `make signoff`
-took 3 h 28 min: release 1.1's flow 96 minutes, its sign-off 33 minutes with the own
-checks beside it, the ECO's stages 41 minutes and the ECO's sign-off 38 minutes with its
-own checks beside it; the ECO's router peaked at 40.2 GB of memory.
+netlist. Each signed-off level gets `signoff run` with every check in both modes at SS,
+TT and FF, and the project's own checks beside it (`make own` for release 1.1,
+`make own-NAME` for an ECO): the scan shift through every chain (`tests/scan`), the
+four-state reset check, the standard-cell power of the full, partial and idle runs
+(`tests/power`), clock gating, SLVT share and outline (`flow/check_targets.py`) and the
+clock tree's insertion delay and skew at SS and FF against the plan's budget, on the
+final database's extraction (`flow/report_clock_tree.tcl`). Each own check also runs
+once on its committed bad input and must fail there. In run release-1.1 the whole `make
+signoff` of release 1.1 took 2 h 20 min: the flow 83 minutes at 12 threads, sign-off 31
+minutes and the own checks 26 minutes, and detailed routing peaked at 30.6 GB of memory.
+In run release-1.2, which signed off release 1.1 and ECO 1, `make signoff` took 3 h 28
+min: release 1.1's flow 96 minutes, its sign-off 33 minutes with the own checks beside
+it, the ECO's stages 41 minutes and the ECO's sign-off 38 minutes with its own checks
+beside it; the ECO's router peaked at 40.2 GB of memory.
 
-ECO 1 (`runs/eco1.rst`) is built by `make eco1` on the final database of the frozen
-flow: `make eco1-src` applies the patches in `eco/eco1` to a copy of the sources under
-`build/eco1/src`, and `flow/eco1.mk` synthesizes that copy and runs the ECO's stages
-(cone copy, repair of the new logic, legal placement, spare cells, routing of the
-changed nets alone, threshold swaps, fill and GDS) into `build/eco1/flow`, eight
-threads each, before the frozen flow's views of that database. `make own-eco1` runs the
-own checks on it. `make signoff` runs all of release 1.1's part first, then the ECO,
-`signoff run signoff/shiprock_are_eco1.toml` and the ECO's own checks; each design's own
-checks run beside its sign-off, and the ECO's stages start once both have ended. In run
+Each ECO is built on the final database of the level below it: ECO 1 (`runs/eco1.rst`)
+on release 1.1's, ECO 2 (`runs/eco2.rst`) on ECO 1's. `make eco1` and `make eco2` run
+`flow/eco.mk` with the ECO's settings from `eco/NAME/eco.mk`: `make eco-src ECO=NAME`
+applies the patches of each ECO up to that one to a copy of the sources under
+`build/NAME/src`, and the ECO's stages (synthesis of that copy, cone copy, repair of the
+new logic, legal placement, spare cells for ECO 1, routing of the changed nets alone,
+threshold swaps, fill and GDS) write `build/NAME/flow`, eight threads each, before the
+frozen flow's views of that database. `make own-NAME` runs the own checks on it. By
+default `make signoff` signs off the last ECO alone: it builds release 1.1 and ECO 1 to
+their final databases, checks their final DEF and netlist against `runs/rebuild.sha256`
+(written by `make rebuild-sums`), builds ECO 2 to GDS and views, and runs `signoff run
+signoff/shiprock_are_eco2.toml` with ECO 2's own checks beside it.
+`make signoff SIGNED="base eco1 eco2"` signs off every level as well. In run
 eco1-trial-7 the route stage's loop took 66 minutes in four attempts; with the held nets
 that it released now released before the first attempt, the stage took 15 minutes from
 the same spare stage and routed the same wires (`runs/eco1.rst`).
 
-`make handoff RUN=name`, run after `make signoff`, collects the hand-off of ECO 1's
-database under `build/handoff`: GDS, LEF, the netlist, SPEF at SS and FF, a max and a min timing model
+`make handoff RUN=name`, run after `make signoff`, collects the hand-off of the last
+ECO's database under `build/handoff`: GDS, LEF, the netlist, SPEF at SS and FF, a max and a min timing model
 at SS and FF, stand-alone SDC files for both modes at SS, TT and FF, the pin list
 (`doc/pins.csv`), the scan chains and the power figures, with a manifest of sizes,
 checksums, commit and run. It times every port of the final database with sign-off's
