@@ -53,7 +53,7 @@ for name, (master, pins) in netlist.instances.items():
 
 # Changed registers: those of the list, and every register or clock gate that the
 # database lacks
-listed = {"changed": [], "new": []}
+listed = {"changed": [], "new": [], "renamed": []}
 for line in open(registers_path):
     words = line.split("#")[0].split()
     if words:
@@ -62,7 +62,12 @@ for line in open(registers_path):
 registers = [n for n, (m, _) in netlist.instances.items() if sequential.match(m) and not m.startswith("fakeram")]
 changed = [n for n in registers if any(p.match(n) for p in listed["changed"])]
 new = [n for n in registers if block.findInst(database_name(n)) is None]
-for pattern in listed["changed"] + listed["new"]:
+# "renamed": flops that synthesis names after numbered nets, which the database
+# holds under other numbers. They are not created, and a cone that starts at
+# one fails below.
+renamed = [n for n in new if any(p.match(n) for p in listed["renamed"])]
+new = [n for n in new if n not in renamed]
+for pattern in listed["changed"] + listed["new"] + listed["renamed"]:
     if not any(pattern.match(n) for n in registers):
         raise SystemExit(f"error: {pattern.pattern} matches no register of the new synthesis")
 for name in changed:
@@ -79,7 +84,7 @@ unmatched = [i.getName() for i in block.getInsts()
 print(f"database flops without a namesake in the new synthesis: {len(unmatched)}")
 for name in unmatched[:20]:
     print(f"  {name}")
-print(f"registers: {len(changed)} changed, {len(new)} new")
+print(f"registers: {len(changed)} changed, {len(new)} new, {len(renamed)} renamed")
 for name in new:
     print(f"  new {netlist.instances[name][0]} {name}")
 

@@ -55,3 +55,53 @@ The requantizer's own check (``make requant-unit``) runs every shift from 0 to 6
 five phases: 25,600 slots with no miss on ECO 2's sources, 2,766 misses from ``S = 49``
 up on ECO 1's, and 272 misses, the first at ``S = 39``, with that mutant written into the RTL
 (``tests/cases/requant_round_half_39.patch``).
+
+The stages
+----------
+
+ECO 2 runs ECO 1's stages (``runs/eco1.rst``, The stages) through ``flow/eco.mk`` with
+``eco/eco2/eco.mk``: its start is ECO 1's final database, it adds no flop, clock gate or
+spare cell, and it releases no held net before the first route attempt. Three flops of
+the new synthesis carry numbered names (``_137784_`` to ``_137786_``) where the database
+has ``_135932_`` to ``_135934_``; ``eco/eco2/registers.txt`` lists them as renamed, so
+that the patch does not create them, and the equivalence check matches them by function.
+
+Run eco2-trial-1
+----------------
+
+Run eco2-trial-1 is one build folder on a new machine: release 1.1 rebuilt by the frozen
+flow, which is unchanged since d3f054f, then ECO 1 and ECO 2 by ``flow/eco.mk`` as in
+commit 8996786 with the renamed flops added. Each
+level printed run release-1.2's figures at every stage that the records give, so we take
+the rebuilt databases as the released ones. No checksum of run release-1.2's files had
+been kept, so byte-equality with them could not be checked. ``runs/rebuild.sha256``
+records this run's final DEF and netlist of each level for later rebuilds.
+
+========================================= =============================== ===============
+Stage                                     Run eco2-trial-1                Run release-1.2
+========================================= =============================== ===============
+Release 1.1: clock tree, setup            -2.40 ps                        -2.40 ps
+Hold stage: hold cells, hold, setup       2,117, +8.52 ps, -4.11 ps        the same
+Global route: setup, hold, hold cells     -5.92 ps, +7.12 ps, 83           the same
+Detailed route                            0 violations                    0 markers
+Swap stage: entry and exit                -9.81 / -5.79 to +16.59 /        the same
+                                          +7.13 ps
+ECO 1: cone cells, cells added            350, 376                        the same
+ECO 1: route                              7 held nets released, routed    the same
+                                          in attempt 1; new markers 3, 5,
+                                          0 with both grids
+ECO 1: swap stage                         entry -73.42 ps; 76 and 12      the same
+                                          cells; exit +15.54 / +7.12 ps
+========================================= =============================== ===============
+
+The machine ran at about two thirds of the old one's speed: release 1.1's flow took 2 h
+33 min to its final database (96 minutes to its views in run release-1.2, with other
+work beside it early on), and ECO 1's stages to its final database 75 minutes.
+
+ECO 2's patch copied 205 cone cells. Six of the cone's inputs, register outputs under 60
+ps of setup slack at SS, were read through a buffer on their nets, among them
+``rq_shift[1]`` (24.0 ps, through a net with 642.3 ps). Repair added two buffers, with
+the worst setup at SS still +15.5 ps at ``head_data[111]`` outside the new logic (start
+parasitics, placement estimates for the new nets), and the legal placement moved a new
+cell by at most 11.1 um, taking 747 fillers out and putting 149 back. 237 nets were
+listed for routing.

@@ -5,3 +5,8 @@
 changed u_requant.sum1[47]$_SDFF_PP0_
 changed u_requant.sum1[48]$_SDFF_PP0_
 changed u_requant.carry1[48]$_SDFF_PP0_
+# "renamed": flops that synthesis names after numbered nets. The database holds
+# them under release 1.1's numbers, and no cone of this patch reaches them.
+renamed _137784_
+renamed _137785_
+renamed _137786_

@@ -7,7 +7,8 @@ to 256 encoder frames, vocabulary projection of up to 4,096 entries) on a 4 x 8 
 INT8 multiply-accumulate lanes. It is one flat ASAP7 block with eight SRAM macros, built
 for 943 ps at SS (0.63 V, 100 C) with two-level clock gating and operand isolation.
 
-**Status: release 1.2.** Release 1.2 is commit d3f054f with run release-1.2
+**Status: release 1.2, with a known fault; its mend, ECO 2, is on main and not yet
+signed off.** Release 1.2 is commit d3f054f with run release-1.2
 (`runs/release-1.2.rst`): ECO 1 on release 1.1's routed database. It adds ERR_INFO at
 0x034 (which hypotheses were sent a token in error, the first error's kind and step) and
 ID version 2, as a patch set in `eco/eco1` applied to a copy of the sources, routed as
@@ -30,6 +31,14 @@ change (`runs/eco1.rst`). A clean checkout of that commit ran `make signoff` in 
   constraints and timing models checked against sign-off (both checks pass, each failing
   on its bad inputs; manifest: commit d3f054f, uncommitted changes 0).
 
+Releases 1.1 and 1.2 requantize wrongly for shifts from 49 to 63, in every phase: a
+result of -1 where 0 is due (`runs/eco2.rst`). Software must write shifts of at most 48
+to them (doc/integration.rst, Release 1.2). ECO 2 mends it on ECO 1's routed database
+(`eco/eco2`, `runs/eco2.rst`). On main its RTL checks pass: sign-off's bench with the
+new run rq_shift, which fails without the mend, its mutant and coverage checks, and the
+requantizer check at every shift (`make requant-unit`). Its layout is not signed off:
+ECO2_LAYOUT_STATUS
+
 Every bar set for release 1.2 is met except the size target of about 52,000 placed cells,
 which is missed (79,900 placed, 54% over, `signoff/pending`). The table below and
 `runs/release-1.2.rst` give each bar. Setup at SS is +15.55 ps (bar +15), hold +7.12 ps
@@ -40,9 +49,9 @@ slew 41.8 ps at TT (bar 60), 96.69% of registers behind a clock gate, SLVT at 10
 the step cycles 197,240 and 67,192. The pin list of the ECO's database is byte-equal to
 release 1.1's `doc/pins.csv`. The column "Release 1.2" comes from run release-1.2, the
 column "Release 1.1" from run release-1.1 (`runs/release-1.1.rst`); release 1.0's figures
-are in `runs/release-1.0.rst`. Release 1.1 stays buildable from c3cc25e, and main
-rebuilds its database as the ECO's start. Main after d3f054f changes only documents and
-records.
+are in `runs/release-1.0.rst`. Release 1.1 stays buildable from c3cc25e and release 1.2
+from d3f054f. Main rebuilds both databases as the starts of ECO 1 and ECO 2, from the
+ECO flow that ECO 2 made generic (`flow/eco.mk`).
 
 Release 1.1 comes from a clock gate for the frame store's bank and byte selects, delay
 cells in the clock pads and in hold repair, port hold margins from measured correlation,
@@ -172,6 +181,19 @@ The design is one flat level, so flat timing across a hierarchy does not apply.
 
 The run records in `runs/` give the causes.
 
+- Releases 1.1 and 1.2 requantize wrongly for shifts from 49 to 63. ECO 2 mends it, and
+  its layout is not yet signed off: the clean-checkout `make signoff` of ECO 2, its
+  record (`runs/signoff.csv` has no rows for `shiprock_are_eco2` yet) and its hand-off
+  are still to be run (`runs/eco2.rst`). On the machine of run eco2-trial-1, which ran
+  at about two thirds of the old one's speed, that run is estimated at five to six hours.
+- ECO 2's bench list leaves out the partial-load run, since sign-off allows twelve runs;
+  the own power check still runs it on the routed netlist. Run rq_shift shows only
+  VOCAB's fault at `S = 63`, and sign-off's mutant in the new line (bit 39 of the
+  rounding constant) is caught by `make requant-unit` alone, which no sign-off check
+  counts.
+- ECO 2 leaves ID's version at 2, so software cannot tell it from release 1.2 by ID.
+- `runs/rebuild.sha256` comes from run eco2-trial-1's rebuild, whose stage figures equal
+  run release-1.2's; no checksum of run release-1.2's own files had been kept.
 - The block misses its size target of about 52,000 placed cells: release 1.2 places
   79,900 (73,546 synthesized), 54% over, and `signoff/pending` lists the miss. The array,
   frame store, scorer, cell unit and normalizer are each far larger than the plan's
