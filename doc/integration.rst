@@ -20,9 +20,10 @@ document (SHIPROCK-ARE interface).
 Hand-off
 --------
 
-``make handoff RUN=<run>`` collects the hand-off from ECO 1's final database,
-``build/eco1/flow/final.odb``, into ``build/handoff`` (release 1.1's came from
-``build/flow/final.odb`` at commit c3cc25e). It runs after ``make signoff``, whose sign-off run of the same
+``make handoff RUN=<run>`` collects the hand-off from the last ECO's final database into
+``build/handoff``: ECO 2's, ``build/eco2/flow/final.odb``, on main. Release 1.2's came
+from ECO 1's at commit d3f054f, and release 1.1's from ``build/flow/final.odb`` at commit
+c3cc25e. It runs after ``make signoff``, whose sign-off run of the same
 database it reads, and never reruns a flow stage. It writes the SPEF, LEF, netlist and
 ``write_timing_model``'s model with the views step (``make -f flow/Makefile views``),
 writes the pin list again from the database, and then writes and checks the hand-off

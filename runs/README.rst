@@ -291,6 +291,26 @@ macros aside). Commits are those of the RTL and flow that the run used.
      - 0 (sign-off drc, routing)
      - 78,747 (rebuild); 79,900 = 78,747 + 412 new + 741 spares (ECO)
      - 11,217 um2 (ECO, sign-off)
+   * - eco2-rtl
+     - 8996786's sources, partial-load run still listed
+     - ``signoff run signoff/shiprock_are_eco2.toml --only lock,design,bench,mutants,coverage``: bench, coverage and mutants pass (27 of 30, 20 of 20), design fails on thirteen runs; bench on ECO 1's sources with run rq_shift: only rq_shift fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - eco2-trial-1
+     - 389f34e, one build folder on a new machine
+     - Release 1.1 and ECO 1 rebuilt with run release-1.2's figures at every recorded stage; ECO 2: 205 cone cells, routed in attempt 1, swap stage from -99.69 to +14.77 ps; not signed off
+     - +14.77 (ECO 2, flow's extraction)
+     - n/a
+     - +7.12 (ECO 2, flow's extraction)
+     - n/a
+     - 0 new router markers that both checker grids give
+     - 80,107 = 79,900 + 207 new
+     - not read
 
 Slack in the full-pass, closure and release rows is sign-off's, from extracted parasitics at each corner.
 
@@ -308,7 +328,8 @@ launch-side clock swaps, the register skew trim and the clock report on extracte
 parasitics), ``release-1.1.rst`` (release 1.1, its hand-off checks, clock power and hold
 cells by class), ``eco1.rst`` (ECO 1's stages, its trials and the rebuild's comparison
 with run release-1.1), ``release-1.2.rst`` (release 1.2: both sign-offs, ``--release``
-and the hand-off), ``power-classes.rst`` (clock power and hold buffers by
+and the hand-off), ``eco2.rst`` (ECO 2: the requantizer's mend, its checks and run
+eco2-trial-1), ``power-classes.rst`` (clock power and hold buffers by
 class, on run closure-5's database), ``closure-2-trial.rst`` (hold margins
 before routing), ``eco-buffer.rst`` (the routed buffer
 ECO, not yet clean), ``rows.rst`` (3 against 4

@@ -105,3 +105,39 @@ the worst setup at SS still +15.5 ps at ``head_data[111]`` outside the new logic
 parasitics, placement estimates for the new nets), and the legal placement moved a new
 cell by at most 11.1 um, taking 747 fillers out and putting 149 back. 237 nets were
 listed for routing.
+
+ECO 2's route released no held net and routed in its first attempt: 237 nets, 0 new
+markers with the first gcell grid, 2 with the second and 0 with both. The swap stage
+entered at -99.69 ps setup, moved 93 cells one flavour faster in its first round and
+none in its second, and ended at +14.77 ps setup and +7.12 ps hold (flow's extraction).
+That misses release 1.2's bar of +15 ps at SS by 0.23 ps. The worst path is release
+1.1's, from ``frames[0]`` to ``head_data[111]``, every cell of it SLVT already:
+
+============================================ ============= =============
+``frames[0]`` to ``head_data[111]``, SS      ECO 1 (final) ECO 2 (swap)
+============================================ ============= =============
+Launch clock arrival at ``frames[0]``        487.96 ps     488.77 ps
+Data arrival at ``head_data[111]/D``         1,316.70 ps   1,317.57 ps
+Required time                                1,332.25 ps   1,332.34 ps
+Slack                                        +15.54 ps     +14.77 ps
+============================================ ============= =============
+
+Every cell delay of the data path is the same. The launch clock reaches ``frames[0]``
+0.81 ps later, and its clock pin's slew rose from 22.32 to 22.55 ps, so the new wiring
+loads or couples to that register's clock net. Which new net does it was not traced.
+ECO 2's layout was not signed off in this session.
+
+The rebuild check (``make signoff``) was seen to fail on a bad record: with the first
+digit of the release 1.1 DEF's checksum changed, ``sha256sum --check`` reported
+``build/flow/final.def: FAILED`` and exited 1.
+
+Open
+----
+
+- Setup at SS is 0.23 ps short of the +15 ps bar after ECO 2's swap stage, from the
+  later launch clock of ``frames[0]``.
+- The clean-checkout ``make signoff`` of ECO 2, its sign-off record in
+  ``runs/signoff.csv`` and the hand-off have not been run.
+- ID's version stays 2, so ECO 2 cannot be told from release 1.2 by ID.
+- Run rq_shift shows only VOCAB's fault, and the mutant of the new line is caught by the
+  requantizer's own check alone.
