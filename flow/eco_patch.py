@@ -129,7 +129,10 @@ created_nets = {}
 def new_net(name):
     if name in created_nets:
         return created_nets[name]
-    net_name = name if block.findNet(database_name(name)) is None else f"{prefix}{name}"
+    # A netlist's nets and cells share one name space, so a synthesis net that is
+    # named like a start cell takes the prefix too.
+    taken = block.findNet(database_name(name)) is not None or block.findInst(database_name(name)) is not None
+    net_name = f"{prefix}{name}" if taken else name
     net = odb.dbNet_create(block, database_name(net_name))
     created_nets[name] = net
     touched.add(net.getName())

@@ -125,7 +125,33 @@ Slack                                        +15.54 ps     +14.77 ps
 Every cell delay of the data path is the same. The launch clock reaches ``frames[0]``
 0.81 ps later, and its clock pin's slew rose from 22.32 to 22.55 ps, so the new wiring
 loads or couples to that register's clock net. Which new net does it was not traced.
-ECO 2's layout was not signed off in this session.
+
+``signoff run signoff/shiprock_are_eco2.toml --record`` on that database (with the
+partial-load run out of the list) had not ended when the session stopped. By then lock,
+size, bench, design, coverage, grid, placement, lvs, macros, electrical, slack, corners,
+routing, exceptions, constrained, clocks and sdc had passed, and parasitics had failed::
+
+    fail SS: 2 of 81272 loaded nets have no or partial parasitics (unrouted or open?):
+    _072353_, _072405_
+
+Both are new nets of the cone, into the inputs A and B of one new AND2
+(``eco2_137253_``), and the route stage's own check had found them routed with no open.
+Every check that reads the final netlist with Yosys (equiv, rtl, structure, crossings,
+frozen, power, ir and the final netlist's gate simulation) stopped on the same names::
+
+    yosys exited with 1: layout/final.v:81062: ERROR: Cannot add cell `\_072353_' because
+    a signal with the same name was already created at layout/final.v:80753
+
+The patch had named the new nets after the synthesis's nets, which release 1.1's
+database also has as cell names (``_072353_`` and ``_072405_`` are start cells), and a
+netlist's nets and cells share one name space. ``flow/eco_patch.py`` now gives such a
+net the ECO's prefix, as it already did for a name taken by a net. ECO 1's nets met no
+such cell, since its gate simulation and power passed, so its names do not change.
+That the same names also made the parasitics check fail is likely but was not checked,
+and ECO 2 has not been run again with the fix. Sign-off's setup at SS is +14.8 ps
+(``timing/func/SS/setup.rpt``, ``head_data[111]``), with hold +18.8, +11.5 and +7.1 ps
+at SS, TT and FF; its slack check passes, since its limit is 0, but release 1.2's bar of
++15 ps is missed. No verdict, figure line or record came out of that run.
 
 The rebuild check (``make signoff``) was seen to fail on a bad record: with the first
 digit of the release 1.1 DEF's checksum changed, ``sha256sum --check`` reported
@@ -134,8 +160,11 @@ digit of the release 1.1 DEF's checksum changed, ``sha256sum --check`` reported
 Open
 ----
 
-- Setup at SS is 0.23 ps short of the +15 ps bar after ECO 2's swap stage, from the
-  later launch clock of ``frames[0]``.
+- Setup at SS is 0.23 ps short of the +15 ps bar after ECO 2's swap stage (+14.8 ps by
+  sign-off), from the later launch clock of ``frames[0]``.
+- Sign-off's parasitics check failed, and its netlist checks could not read the
+  netlist, on two new nets named like start cells. The patch now renames such nets,
+  and ECO 2 has not been rerun with it.
 - The clean-checkout ``make signoff`` of ECO 2, its sign-off record in
   ``runs/signoff.csv`` and the hand-off have not been run.
 - ID's version stays 2, so ECO 2 cannot be told from release 1.2 by ID.
