@@ -147,8 +147,10 @@ database also has as cell names (``_072353_`` and ``_072405_`` are start cells),
 netlist's nets and cells share one name space. ``flow/eco_patch.py`` now gives such a
 net the ECO's prefix, as it already did for a name taken by a net. ECO 1's nets met no
 such cell, since its gate simulation and power passed, so its names do not change.
-That the same names also made the parasitics check fail is likely but was not checked,
-and ECO 2 has not been run again with the fix. Sign-off's setup at SS is +14.8 ps
+That the same names also made the parasitics check fail is likely but was not checked.
+With the fix, ECO 2's patch stage alone was run again into a scratch folder: it copied the
+same 205 cells and left no net named like a cell (ECO 1's final database has none either,
+the trial's two). The later stages have not been run again. Sign-off's setup at SS is +14.8 ps
 (``timing/func/SS/setup.rpt``, ``head_data[111]``), with hold +18.8, +11.5 and +7.1 ps
 at SS, TT and FF; its slack check passes, since its limit is 0, but release 1.2's bar of
 +15 ps is missed. No verdict, figure line or record came out of that run.

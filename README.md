@@ -46,7 +46,8 @@ the launch clock of one register of release 1.1's worst path now arrives 0.81 ps
 A sign-off run of that database, cut short by the end of the session, read +14.8 ps
 setup at SS, failed its parasitics check, and could not read the final netlist for
 equiv, rtl, frozen, power and the other netlist checks: the patch had named two new nets
-like existing cells. The patch now renames such nets, and ECO 2 has not been run again. ECO 2's sign-off, record
+like existing cells. The patch now renames such nets, and its stage, run again alone,
+left none; ECO 2's later stages have not been run again. ECO 2's sign-off, record
 and hand-off are still to be run. The figures below are release 1.2's.
 
 Every bar set for release 1.2 is met except the size target of about 52,000 placed cells,
