@@ -197,10 +197,9 @@ The run records in `runs/` give the causes.
   short of the +15 ps bar after the swap stage (`runs/eco2.rst`), which the layout must
   still close. Sign-off's netlist checks could not read the netlist, since two new nets
   were named like existing cells, which the patch now renames; ECO 2 has not been rerun
-  with it. The
-  clean-checkout `make signoff` of ECO 2, its
-  record (`runs/signoff.csv` has no rows for `shiprock_are_eco2` yet) and its hand-off
-  are still to be run (`runs/eco2.rst`). On the machine of run eco2-trial-1, which ran
+  with it. The clean-checkout `make signoff` of ECO 2, its record (`runs/signoff.csv`
+  has no rows for `shiprock_are_eco2` yet) and its hand-off are still to be run
+  (`runs/eco2.rst`). On the machine of run eco2-trial-1, which ran
   at about two thirds of the old one's speed, that run is estimated at five to six hours.
 - ECO 2's bench list leaves out the partial-load run, since sign-off allows twelve runs;
   the own power check still runs it on the routed netlist. Run rq_shift shows only
