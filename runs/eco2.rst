@@ -127,9 +127,10 @@ Every cell delay of the data path is the same. The launch clock reaches ``frames
 loads or couples to that register's clock net. Which new net does it was not traced.
 
 ``signoff run signoff/shiprock_are_eco2.toml --record`` on that database (with the
-partial-load run out of the list) had not ended when the session stopped. By then lock,
-size, bench, design, coverage, grid, placement, lvs, macros, electrical, slack, corners,
-routing, exceptions, constrained, clocks and sdc had passed, and parasitics had failed::
+partial-load run out of the list) ended ``SIGNOFF FAIL`` after 30 minutes: 20 passed,
+among them bench, design, coverage and mutants on the list of twelve runs (27 of 30 and
+20 of 20, the same three survivors), slack, clocks, sdc, routing, lvs, drc and the
+layout checks, and parasitics failed::
 
     fail SS: 2 of 81272 loaded nets have no or partial parasitics (unrouted or open?):
     _072353_, _072405_
@@ -153,7 +154,8 @@ same 205 cells and left no net named like a cell (ECO 1's final database has non
 the trial's two). The later stages have not been run again. Sign-off's setup at SS is +14.8 ps
 (``timing/func/SS/setup.rpt``, ``head_data[111]``), with hold +18.8, +11.5 and +7.1 ps
 at SS, TT and FF; its slack check passes, since its limit is 0, but release 1.2's bar of
-+15 ps is missed. No verdict, figure line or record came out of that run.
++15 ps is missed. The run wrote its figures into ``runs/signoff.csv`` (``--record``);
+they are not kept, since the run failed, and the record of ECO 2 is still to be made.
 
 The rebuild check (``make signoff``) was seen to fail on a bad record: with the first
 digit of the release 1.1 DEF's checksum changed, ``sha256sum --check`` reported

@@ -37,18 +37,18 @@ to them (doc/integration.rst, Release 1.2). ECO 2 mends it on ECO 1's routed dat
 (`eco/eco2`, `runs/eco2.rst`). On main sign-off's bench passes every run of ECO 2's
 list, among them the new run rq_shift, which fails without the mend, and so does the
 requantizer check at every shift (`make requant-unit`). Sign-off's mutant and coverage
-checks passed with the partial-load run still in the list; on the list of twelve,
-coverage passed and the mutants have not been run. Its layout is not signed off:
-in run eco2-trial-1 (one build folder on this machine, not a clean checkout) ECO 2
-routed in its first attempt, with no new router marker, but its swap stage ended at
-+14.77 ps setup at SS (flow's extraction), 0.23 ps short of release 1.2's +15 ps bar:
-the launch clock of one register of release 1.1's worst path now arrives 0.81 ps later.
-A sign-off run of that database, cut short by the end of the session, read +14.8 ps
-setup at SS, failed its parasitics check, and could not read the final netlist for
-equiv, rtl, frozen, power and the other netlist checks: the patch had named two new nets
-like existing cells. The patch now renames such nets, and its stage, run again alone,
-left none; ECO 2's later stages have not been run again. ECO 2's sign-off, record
-and hand-off are still to be run. The figures below are release 1.2's.
+checks pass with ECO 2's twelve runs (mutants 27 of 30 and 20 of 20; the one new
+survivor is caught by the requantizer check). Its layout is not signed off: in run
+eco2-trial-1 (one build folder on this machine, not a clean checkout) ECO 2 routed in
+its first attempt, with no new router marker, but its swap stage ended at +14.77 ps
+setup at SS (flow's extraction), 0.23 ps short of release 1.2's +15 ps bar: the launch
+clock of one register of release 1.1's worst path now arrives 0.81 ps later. Sign-off
+of that database ended `SIGNOFF FAIL` (20 passed): it read +14.8 ps setup at SS, failed
+its parasitics check, and could not read the final netlist for equiv, rtl, frozen,
+power and the other netlist checks, because the patch had named two new nets like
+existing cells. The patch now renames such nets, and its stage, run again alone, left
+none; ECO 2's later stages have not been run again. ECO 2's sign-off, record and
+hand-off are still to be run. The figures below are release 1.2's.
 
 Every bar set for release 1.2 is met except the size target of about 52,000 placed cells,
 which is missed (79,900 placed, 54% over, `signoff/pending`). The table below and
