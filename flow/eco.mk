@@ -178,7 +178,7 @@ $(ECO_DIR)/6_route.odb: $(ECO_DIR)/5_spares.odb $(ROUTE_RELEASE) $(ECO_DIR)/star
 $(ECO_DIR)/6_route.spef: $(ECO_DIR)/6_route.odb $(FLOW_DIR)/extract.tcl | $(LOG)
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) $(FLOW_DIR)/extract.tcl 2>&1 | tee $(LOG)/6_extract.log
 
-$(ECO_DIR)/7_timing.odb: $(ECO_DIR)/6_route.odb $(ECO_DIR)/6_route.spef $(FLOW_DIR)/eco_timing.tcl $(FLOW_DIR)/load.tcl $(FUNC_SDC) | $(LOG)
+$(ECO_DIR)/7_timing.odb: $(ECO_DIR)/6_route.odb $(ECO_DIR)/6_route.spef $(FLOW_DIR)/eco_timing.tcl $(FLOW_DIR)/load.tcl $(FUNC_SDC) $(ECO_SETTINGS) | $(LOG)
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(ROUTED_ENV) ECO_SPEF=$(ECO_DIR)/6_route.spef \
 	  $(OPENROAD) $(FLOW_DIR)/eco_timing.tcl 2>&1 | tee $(LOG)/7_timing.log
 
