@@ -431,3 +431,13 @@ Bench runs are named as in the verification document.
        checks their final DEF and netlist byte-equal to a recorded run
        (``runs/rebuild.sha256``); ``SIGNED`` also signs them off.
      - The rebuild check of ``make signoff``
+   * - 47
+     - An ECO's new wiring beside a held clock net slows that net: ECO 2 raised the
+       extracted capacitance of one clock leaf by 0.25 fF, and the worst path below it,
+       whose data cells are all SLVT, lost 0.8 ps against the +15 ps bar.
+     - minor
+     - ECO 2's timing stage moves the launching register of each setup miss under the
+       swap margin one flavour faster, and undoes it where hold from the register, or
+       hold and setup at its inputs, falls under the margins.
+     - ``runs/eco2.rst`` (Run eco2-trial-2): four registers to SLVT, setup +18.16 ps
+       and hold +7.12 ps by sign-off, frozen clock tree unchanged

@@ -311,6 +311,16 @@ macros aside). Commits are those of the RTL and flow that the run used.
      - 0 new router markers that both checker grids give
      - 80,107 = 79,900 + 207 new
      - not read
+   * - eco2-trial-2
+     - 1c94eae, the build folder of eco2-trial-1's release 1.1 and ECO 1
+     - ECO 2 again with the renaming fix: 205 cone cells, routed in attempt 1, swap stage from -104.61 to +14.67 ps on data cells and +18.16 ps with four launching registers to SLVT; ``signoff run --record``: ``SIGNOFF PASS``, 29 passed; own checks all pass
+     - +18.16 (ECO 2, sign-off)
+     - 0.00
+     - +7.12 at FF (ECO 2, sign-off)
+     - n/a
+     - 0 (sign-off drc, routing)
+     - 80,107 = 79,900 + 207 new
+     - 11,236 um2 (ECO 2, sign-off)
 
 Slack in the full-pass, closure and release rows is sign-off's, from extracted parasitics at each corner.
 
@@ -328,8 +338,8 @@ launch-side clock swaps, the register skew trim and the clock report on extracte
 parasitics), ``release-1.1.rst`` (release 1.1, its hand-off checks, clock power and hold
 cells by class), ``eco1.rst`` (ECO 1's stages, its trials and the rebuild's comparison
 with run release-1.1), ``release-1.2.rst`` (release 1.2: both sign-offs, ``--release``
-and the hand-off), ``eco2.rst`` (ECO 2: the requantizer's mend, its checks and run
-eco2-trial-1), ``power-classes.rst`` (clock power and hold buffers by
+and the hand-off), ``eco2.rst`` (ECO 2: the requantizer's mend, its checks and runs
+eco2-trial-1 and eco2-trial-2), ``power-classes.rst`` (clock power and hold buffers by
 class, on run closure-5's database), ``closure-2-trial.rst`` (hold margins
 before routing), ``eco-buffer.rst`` (the routed buffer
 ECO, not yet clean), ``rows.rst`` (3 against 4

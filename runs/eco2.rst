@@ -61,7 +61,9 @@ The stages
 
 ECO 2 runs ECO 1's stages (``runs/eco1.rst``, The stages) through ``flow/eco.mk`` with
 ``eco/eco2/eco.mk``: its start is ECO 1's final database, it adds no flop, clock gate or
-spare cell, and it releases no held net before the first route attempt. Three flops of
+spare cell, and it releases no held net before the first route attempt. Its timing stage
+also moves the launching registers of the last setup misses one flavour faster (run
+eco2-trial-2 below). Three flops of
 the new synthesis carry numbered names (``_137784_`` to ``_137786_``) where the database
 has ``_135932_`` to ``_135934_``; ``eco/eco2/registers.txt`` lists them as renamed, so
 that the patch does not create them, and the equivalence check matches them by function.
@@ -161,16 +163,116 @@ The rebuild check (``make signoff``) was seen to fail on a bad record: with the 
 digit of the release 1.1 DEF's checksum changed, ``sha256sum --check`` reported
 ``build/flow/final.def: FAILED`` and exited 1.
 
+Run eco2-trial-2
+----------------
+
+Run eco2-trial-2 is ECO 2 again on the same machine, in a build folder of its own, from
+the final database of run eco2-trial-1's ECO 1 (whose DEF and netlist match
+``runs/rebuild.sha256``): the patch with the renaming fix (e0d4300), and the timing stage
+of commit 1c94eae.
+
+Cause of the 0.81 ps
+~~~~~~~~~~~~~~~~~~~~
+
+The launch clock of ``frames[0]`` runs through ``clkbuf_leaf_39_clk``, whose net
+``clknet_leaf_39_clk`` feeds 13 sinks beside the requantizer. Its wires are held by the
+route stage, and ECO 2's database has the same wire (420 segments, the same length) as
+ECO 1's. The flow's extraction of each (ECO 1's ``final.spef``, trial 1's
+``6_route.spef``) reads:
+
+============================================ ============= =============
+``clknet_leaf_39_clk``, SS                   ECO 1         ECO 2
+============================================ ============= =============
+Total capacitance                            15.75 fF      16.00 fF
+Ground part                                  10.57 fF      10.83 fF
+Coupling part                                5.18 fF       5.18 fF
+Load on ``clkbuf_leaf_39_clk`` (with pins)   41.02 fF      41.27 fF
+Delay of ``clkbuf_leaf_39_clk``              47.46 ps      47.62 ps
+============================================ ============= =============
+
+New ECO 2 nets appear among its coupled neighbours, up to 0.024 fF each, and the
+ground part rose by 0.26 fF. The slower edge at the leaf adds 0.11 ps in the clock gate
+below it, and the nets further down (``clkpad_net_32811615`` and the gate's output) gain
+0.05 and 0.09 fF; together the launch arrives 0.81 ps later, while the capture clock of
+``head_data[111]`` arrives 0.09 ps later. Which new wires make up the ground part's rise
+was not traced wire by wire.
+
+The data cells of that path are all SLVT, and the route stage cannot keep new wires
+away from a held net, so the stage's remaining lever is the launching register, which
+is LVT (``SDFHx1_ASAP7_75t_L``). With ``ECO_SWAP_LAUNCH = 1`` in ``eco/eco2/eco.mk``,
+``flow/eco_timing.tcl`` now moves the launching register of each setup miss under the
+swap margin (18 ps) one flavour faster after the data-cell rounds, and undoes the swap if
+hold from the register falls under 7 ps at either corner, or hold or setup at its data and
+scan inputs falls under its old value and the margin. Outline, pins and clock net stay
+as they are, and sign-off's frozen check found no change to the clock tree with the
+swapped registers (below).
+ECO 1's settings leave the rule off, so ECO 1 is built as before.
+
+Stages
+~~~~~~
+
+The patch copied the same 205 cone cells, with no net named like a cell, repair added
+the same two buffers, and legal placement moved a cell by at most 11.1 um (747 fillers
+out, 149 in). The route released no held net and routed its 237 nets in the first
+attempt: 0 new markers with the first grid, 2 with the second and 0 with both. The
+names are the only input that differs from trial 1, yet the wiring does too: the swap
+stage entered at -104.61 ps, against -99.69 ps:
+
+=========================================== ==================== ====================
+Swap stage                                  Run eco2-trial-1     Run eco2-trial-2
+=========================================== ==================== ====================
+Entry, setup / hold                         -99.69 / +7.12 ps    -104.61 / +7.12 ps
+Data cells one flavour faster               93                   91
+Setup after the data cells                  +14.77 ps            +14.67 ps
+Launching registers LVT to SLVT             not run              4
+Exit, setup / hold                          +14.77 / +7.12 ps    +18.16 / +7.12 ps
+=========================================== ==================== ====================
+
+The four registers, with the hold left from each and at its inputs::
+
+    launch: frames[0]$_SDFFE_PP0P_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL (hold 33.24, at its inputs hold 18.99 and setup 366.08 ps)
+    launch: u_scorer.vocab[4]$_SDFFE_PP0P_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL (hold 15.31, at its inputs hold 22.96 and setup 260.74 ps)
+    launch: group_tag[18]$_SDFF_PP0_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL (hold 25.57, at its inputs hold 21.76 and setup 196.70 ps)
+    launch: group_tag[16]$_SDFF_PP0_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL (hold 40.08, at its inputs hold 18.61 and setup 209.75 ps)
+
+``frames[0]``'s clock-to-output fell from 85.96 to 69.80 ps, and its path to
+``head_data[111]`` gained 17.2 ps. After the register swaps, ``report_worst_slack`` in
+the same session reads -612.03 ps, while every path, the paths' own worst slack that the
+stage now prints, and a new session on the written database read +18.16 ps: the
+session's worst-slack figure is stale after a register's cell is replaced, so the stage
+prints both.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/shiprock_are_eco2.toml -j 8 --record`` on that database ended
+``SIGNOFF PASS`` in 53 minutes: 29 passed, with antenna, rebuilt, levels, faults and
+record not applicable. It wrote 21 figures for ``shiprock_are_eco2`` into
+``runs/signoff.csv``, against which later sign-offs of ECO 2 check their record.
+
+- Setup +18.16 ps at SS (``acc[888]``), +159.5 at TT and +207.4 at FF; hold +18.79,
+  +11.51 and +7.12 ps at SS, TT and FF, the same in the shift mode; shift setup +101.0,
+  +362.7 and +512.8 ps.
+- Frozen: 0 changes to pins, pin order, outline, placement and clock tree; 207 cells
+  added, 57 resized, 237 nets rerouted. Equiv and rtl pass against ECO 2's sources,
+  parasitics passes, and the gate simulation of the final netlist passes all 24 items.
+- Mutants 27 of 30 (90.0%) and 20 of 20, the survivors as in run eco2-rtl; coverage
+  99.7% of lines and 98.0% of branches.
+- Port registers within 37.0, 23.2 and 15.5 ps of the mean at SS, TT and FF (at most
+  47.15), clock-pin slew 41.9 ps at TT, register skew 68.3 ps, IR drop 1.41% on VDD,
+  0 DRC violations and 0 router markers, 80,107 placed cells.
+
+``make -k own-eco2`` beside it passed every own check: all nine chains shift through
+9,962 flops, the four-state reset check passes, standard-cell power is 19.64 mW at full
+load with partial at 52.4% and idle at 12.7%, 96.69% of registers are behind a clock
+gate, SLVT is 10.27% of cells (8,228 of 80,107), the clock report gives register skew of
+72.2 ps at SS and 47.5 ps at FF, and each check failed on its bad input.
+
 Open
 ----
 
-- Setup at SS is 0.23 ps short of the +15 ps bar after ECO 2's swap stage (+14.8 ps by
-  sign-off), from the later launch clock of ``frames[0]``.
-- Sign-off's parasitics check failed, and its netlist checks could not read the
-  netlist, on two new nets named like start cells. The patch now renames such nets,
-  and ECO 2 has not been rerun with it.
-- The clean-checkout ``make signoff`` of ECO 2, its sign-off record in
-  ``runs/signoff.csv`` and the hand-off have not been run.
+- The clean-checkout ``make signoff`` of ECO 2 and the hand-off have not been run.
 - ID's version stays 2, so ECO 2 cannot be told from release 1.2 by ID.
 - Run rq_shift shows only VOCAB's fault, and the mutant of the new line is caught by the
   requantizer's own check alone.
+- Which new wires raise ``clknet_leaf_39_clk``'s ground capacitance was not traced.

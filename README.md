@@ -36,19 +36,17 @@ result of -1 where 0 is due (`runs/eco2.rst`). Software must write shifts of at 
 to them (doc/integration.rst, Release 1.2). ECO 2 mends it on ECO 1's routed database
 (`eco/eco2`, `runs/eco2.rst`). On main sign-off's bench passes every run of ECO 2's
 list, among them the new run rq_shift, which fails without the mend, and so does the
-requantizer check at every shift (`make requant-unit`). Sign-off's mutant and coverage
-checks pass with ECO 2's twelve runs (mutants 27 of 30 and 20 of 20; the one new
-survivor is caught by the requantizer check). Its layout is not signed off: in run
-eco2-trial-1 (one build folder on this machine, not a clean checkout) ECO 2 routed in
-its first attempt, with no new router marker, but its swap stage ended at +14.77 ps
-setup at SS (flow's extraction), 0.23 ps short of release 1.2's +15 ps bar: the launch
-clock of one register of release 1.1's worst path now arrives 0.81 ps later. Sign-off
-of that database ended `SIGNOFF FAIL` (20 passed): it read +14.8 ps setup at SS, failed
-its parasitics check, and could not read the final netlist for equiv, rtl, frozen,
-power and the other netlist checks, because the patch had named two new nets like
-existing cells. The patch now renames such nets, and its stage, run again alone, left
-none; ECO 2's later stages have not been run again. ECO 2's sign-off, record and
-hand-off are still to be run. The figures below are release 1.2's.
+requantizer check at every shift (`make requant-unit`). In run eco2-trial-2 (one build
+folder on this machine, not a clean checkout, commit 1c94eae) ECO 2 routed in its first
+attempt with no new router marker, and its timing stage moved four launching registers
+from LVT to SLVT, since ECO 2's new wiring had slowed the clock leaf of release 1.1's
+worst path by 0.8 ps. `signoff run signoff/shiprock_are_eco2.toml --record` on that
+database ended `SIGNOFF PASS` (29 passed): setup +18.16 ps at SS, hold +7.12 ps at FF,
+mutants 27 of 30 and 20 of 20, frozen pins, outline, placement and clock tree unchanged,
+and every own check passed (full load 19.64 mW, partial 52.4%, idle 12.7%, register
+skew 72.2 and 47.5 ps). Its figures are the record of `shiprock_are_eco2` in
+`runs/signoff.csv`. The clean-checkout `make signoff` of ECO 2 and its hand-off are
+still to be run, so release 1.2 stays the release. The figures below are release 1.2's.
 
 Every bar set for release 1.2 is met except the size target of about 52,000 placed cells,
 which is missed (79,900 placed, 54% over, `signoff/pending`). The table below and
@@ -193,14 +191,13 @@ The design is one flat level, so flat timing across a hierarchy does not apply.
 The run records in `runs/` give the causes.
 
 - Releases 1.1 and 1.2 requantize wrongly for shifts from 49 to 63. ECO 2 mends it, and
-  its layout is not yet signed off. In run eco2-trial-1 setup at SS came out 0.23 ps
-  short of the +15 ps bar after the swap stage (`runs/eco2.rst`), which the layout must
-  still close. Sign-off's netlist checks could not read the netlist, since two new nets
-  were named like existing cells, which the patch now renames; ECO 2 has not been rerun
-  with it. The clean-checkout `make signoff` of ECO 2, its record (`runs/signoff.csv`
-  has no rows for `shiprock_are_eco2` yet) and its hand-off are still to be run
-  (`runs/eco2.rst`). On the machine of run eco2-trial-1, which ran
-  at about two thirds of the old one's speed, that run is estimated at five to six hours.
+  its layout passed sign-off in run eco2-trial-2, one build folder on this machine
+  (`runs/eco2.rst`). Its clean-checkout `make signoff` and hand-off are still to be run.
+  On this machine, at about two thirds of the old one's speed, that run is estimated at
+  five to six hours.
+- ECO 2's timing stage moves launching registers one flavour faster, which ECO 1's does
+  not; which of ECO 2's new wires slow the clock leaf `clknet_leaf_39_clk` was not
+  traced wire by wire.
 - ECO 2's bench list leaves out the partial-load run, since sign-off allows twelve runs;
   the own power check still runs it on the routed netlist. Run rq_shift shows only
   VOCAB's fault at `S = 63`, and sign-off's mutant in the new line (bit 39 of the
