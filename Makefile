@@ -139,7 +139,7 @@ $(addprefix own-,$(ECOS)): own-%:
 # threads.
 SIGNED       ?= $(LAST_ECO)
 REBUILD_SUMS := runs/rebuild.sha256
-rebuild_check = grep -v '^\#' $(REBUILD_SUMS) | grep ' build/$(1)' | sha256sum --check --strict
+rebuild_check = grep -v '^\#' $(REBUILD_SUMS) | grep " build/$(1)" | sha256sum --check --strict
 
 signoff:
 	if test -n "$(filter base,$(SIGNED))"; then $(FLOW) all views; else $(FLOW) finish; fi
