@@ -3,13 +3,16 @@ SHIPROCK-ARE integration notes
 
 SHIPROCK-ARE is delivered as one hardened ASAP7 block with eight SRAM macros, a die of
 316.332 x 159.840 um with its signal pins on the south and west edges and its supply
-pins on M9. Release 1.2 is ECO 1 on release 1.1's routed database (Release 1.2 below):
-the same outline, pins, pin order and placement, with the ERR_INFO register and ID
-version 2. Its hand-off comes from run release-1.2 (a clean checkout of commit d3f054f
-through ``make signoff``, both designs ``SIGNOFF PASS``). The other figures on this page
+pins on M9. Release 1.3 is ECO 2 on release 1.2's routed database (Release 1.3 below):
+the same outline, pins, pin order and placement, with the requantizer mended for shifts
+from 49 to 63. Its hand-off comes from run release-1.3 (a clean clone through ``make
+signoff`` at commit 872b8ab, ECO 2 ``SIGNOFF PASS``). Release 1.2 is ECO 1 on release
+1.1's routed database (Release 1.2 below), with the ERR_INFO register and ID version 2;
+its hand-off came from run release-1.2 (commit d3f054f). The other figures on this page
 come from run release-1.1 (a clean checkout of commit c3cc25e through ``make signoff``,
 which ended ``SIGNOFF PASS``), from the sign-off and the hand-off of that run, unless a
-figure names another run; Release 1.2 below gives where run release-1.2 differs. The
+figure names another run; Release 1.2 and Release 1.3 below give where runs release-1.2
+and release-1.3 differ. The
 open items are listed at the end. Against release 1.0 the die is 0.162 um narrower,
 since the floorplan sizes the core from the synthesized cell area, so every south pin
 has moved (the west pins and the supply straps have not); ``doc/pins.csv`` of commit
@@ -21,8 +24,8 @@ Hand-off
 --------
 
 ``make handoff RUN=<run>`` collects the hand-off from the last ECO's final database into
-``build/handoff``: ECO 2's, ``build/eco2/flow/final.odb``, on main. Release 1.2's came
-from ECO 1's at commit d3f054f, and release 1.1's from ``build/flow/final.odb`` at commit
+``build/handoff``: ECO 2's, ``build/eco2/flow/final.odb``, on main. Release 1.3's came
+from it at commit 872b8ab, release 1.2's from ECO 1's at commit d3f054f, and release 1.1's from ``build/flow/final.odb`` at commit
 c3cc25e. It runs after ``make signoff``, whose sign-off run of the same
 database it reads, and never reruns a flow stage. It writes the SPEF, LEF, netlist and
 ``write_timing_model``'s model with the views step (``make -f flow/Makefile views``),
@@ -493,15 +496,64 @@ Static IR drop, VDD / VSS (estimate)      1.41% / 1.04%              1.41% / 1.0
 The clock budgets to the block's pins (385 ps at SS and 235 ps at FF on ``clk``, 95 and
 57 ps on ``clk_cfg``) therefore hold for release 1.2 to within 0.3 ps.
 
+Release 1.3
+-----------
+
+Release 1.3 (run release-1.3, commit 872b8ab) is ECO 2 on release 1.2's routed database.
+For the chip:
+
+- Every ``RQ_<phase>`` shift from 0 to 63 now gives the specification's result
+  (SHIPROCK-ARE specification, Requantization): 0 for every shift from 48 up. Software
+  for release 1.3 may write any shift; for releases 1.1 and 1.2 it must write at most 48
+  (Release 1.2 above).
+- ID reads 0x5241_02RR as in release 1.2: ECO 2 leaves the version at 2, so software
+  cannot tell release 1.3 from release 1.2 by ID. Every register, port, word format, score
+  and cycle count is as in release 1.2.
+- Outline, pins and pin order are release 1.1's: sign-off's frozen check found 0 changes
+  to them, to the placement of every start cell and to the clock tree. ECO 2 adds 207
+  cells and keeps ECO 1's 741 spare cells where they were. Four registers of release
+  1.1's worst paths (``frames[0]``, ``u_scorer.vocab[4]``, ``group_tag[18]`` and
+  ``group_tag[16]``) are now SLVT.
+- The hand-off SDC and models are written and checked as above. In run release-1.3 all
+  1,668 functional and 1,672 shift port paths agreed with the project's SDC to within
+  0.002 ps at every corner, the bad copies failed (1,668 misses by up to 476.1 ps with
+  the reference left out, 286 misses by 5.0 ps with ``clk_cfg``'s number off), 779 and
+  781 port slacks equalled sign-off's at SS and FF, all 2,948 arcs of each corner
+  passed, and the bad model edits failed with exactly three misses at each corner.
+
+Where run release-1.3's figures differ from run release-1.2's:
+
+========================================= ========================== ==========================
+Figure                                    Run release-1.2            Run release-1.3
+========================================= ========================== ==========================
+Hand-off SDC reference, ``clk``, latest / 478.2 / 411.4, 346.6 /     476.1 / 413.7, 347.8 /
+earliest at SS, TT, FF (ps)               298.5, 273.4 / 236.2       297.4, 273.9 / 235.9
+Hand-off SDC reference, ``clk_cfg`` (ps)  115.5 / 98.7, 83.7 / 71.9, the same
+                                          65.8 / 56.8
+Mean ``clk`` insertion from the pin, SS / 385.3 / 235.4 ps           385.4 / 235.5 ps
+FF
+Port registers from the mean, SS / TT /   36.9 / 23.2 / 15.5 ps      37.0 / 23.2 / 15.5 ps
+FF
+Register skew on ``clk`` by the clock     72.1 / 47.9 ps             72.2 / 47.5 ps
+report, SS / FF
+Tool model's optimism at SS, input setup  42.8 / 31.1 / 34.4 /       43.6 / 31.1 / 34.5 /
+/ hold / longest / shortest               331.4 ps                   332.1 ps
+Standard-cell power, full / partial /     19.63 / 10.29 / 2.50 mW    19.64 / 10.29 / 2.50 mW
+idle
+========================================= ========================== ==========================
+
+The clock budgets to the block's pins (385 ps at SS and 235 ps at FF on ``clk``, 95 and
+57 ps on ``clk_cfg``) therefore hold for release 1.3 to within 0.5 ps.
+
 Open items
 ----------
 
-Nothing is open in sign-off or in the project's own checks. The block misses its size
-target of about 52,000 placed cells (79,900 placed in release 1.2, ``signoff/pending``).
-In release 1.2 setup at SS is
-met by 15.55 ps and hold at FF by 7.12 ps (16.59 and 7.13 ps in release 1.1), and the
-partial-load power ratio lies 2.6 points under its limit. Port registers lie up to 36.9
-ps from the mean clock arrival at SS against the 47 ps that the budgets allow for. The flow repeated between two clean checkouts (runs closure-6
+Nothing is open in the sign-off of release 1.3 or in its own checks; release 1.1 and
+ECO 1 were rebuilt and not signed off again in run release-1.3. The block misses its size
+target of about 52,000 placed cells (80,107 placed in release 1.3, ``signoff/pending``).
+In release 1.3 setup at SS is met by 18.16 ps and hold at FF by 7.12 ps (15.55 and 7.12
+ps in release 1.2), and the partial-load power ratio lies 2.6 points under its limit.
+Port registers lie up to 37.0 ps from the mean clock arrival at SS against the 47 ps that the budgets allow for. The flow repeated between two clean checkouts (runs closure-6
 and release-1.1 printed the same figures at every stage before the swap stage, and
 release-1.1 the same as closure-7 from there through sign-off); release 1.0's runs had
 spread by 1.6 ps in setup and 0.34 ps in hold (``runs/release-1.0.rst``, Repeatability).

@@ -591,9 +591,9 @@ standard-cell power at full load, 33.2% at partial load and 77.0% at idle.
 Size
 ----
 
-The plan is about 52,000 placed cells. Release 1.2 places 79,900 standard cells (73,546
-synthesized), counting the clock tree, parent gates, delay padding, repair and hold
-buffers and 741 spare cells. That is 54% over the plan, and the miss stands in
+The plan is about 52,000 placed cells. Release 1.3 places 80,107 standard cells (release
+1.2's 79,900, with 73,546 synthesized, and ECO 2's 207), counting the clock tree, parent
+gates, delay padding, repair and hold buffers and 741 spare cells. That is 54% over the plan, and the miss stands in
 ``signoff/pending``. The array, frame store, scorer, cell unit and normalizer are each
 far larger than planned. Three rows would save about 6,400 cells but raise partial-load
 power to 55.1% of full load, so four rows stay (run rows). The table splits the 80,716

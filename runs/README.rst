@@ -321,6 +321,16 @@ macros aside). Commits are those of the RTL and flow that the run used.
      - 0 (sign-off drc, routing)
      - 80,107 = 79,900 + 207 new
      - 11,236 um2 (ECO 2, sign-off)
+   * - release-1.3
+     - 872b8ab, clean clone (release 1.1 built at 3f9c85a, ECO 1 at 9bc60c7, ``runs/release-1.3.rst``)
+     - ``make signoff``: release 1.1 and ECO 1 rebuilt byte-equal to ``runs/rebuild.sha256``, ECO 2 byte-equal to eco2-trial-2 and signed off (``SIGNOFF PASS``, 30 passed, record 23 of 23, own checks all pass); ``--release``: ``SIGNOFF PASS``, 30 passed, record 23 of 23; ``make handoff RUN=release-1.3``: SDC check 0 misses in both modes at SS, TT and FF, model check all 2,948 arcs of each corner, both failing on their bad inputs
+     - +18.16 (ECO 2, sign-off)
+     - 0.00
+     - +7.12 at FF (ECO 2, sign-off)
+     - n/a
+     - 0 (sign-off drc, routing)
+     - 80,107
+     - 11,236 um2 (ECO 2, sign-off)
 
 Slack in the full-pass, closure and release rows is sign-off's, from extracted parasitics at each corner.
 
@@ -338,7 +348,8 @@ launch-side clock swaps, the register skew trim and the clock report on extracte
 parasitics), ``release-1.1.rst`` (release 1.1, its hand-off checks, clock power and hold
 cells by class), ``eco1.rst`` (ECO 1's stages, its trials and the rebuild's comparison
 with run release-1.1), ``release-1.2.rst`` (release 1.2: both sign-offs, ``--release``
-and the hand-off), ``eco2.rst`` (ECO 2: the requantizer's mend, its checks and runs
+and the hand-off), ``release-1.3.rst`` (release 1.3: ECO 2's clean-checkout sign-off,
+``--release`` and the hand-off), ``eco2.rst`` (ECO 2: the requantizer's mend, its checks and runs
 eco2-trial-1 and eco2-trial-2), ``power-classes.rst`` (clock power and hold buffers by
 class, on run closure-5's database), ``closure-2-trial.rst`` (hold margins
 before routing), ``eco-buffer.rst`` (the routed buffer

@@ -271,7 +271,8 @@ gate, SLVT is 10.27% of cells (8,228 of 80,107), the clock report gives register
 Open
 ----
 
-- The clean-checkout ``make signoff`` of ECO 2 and the hand-off have not been run.
+- Run release-1.3 (``runs/release-1.3.rst``) is ECO 2's clean-checkout ``make signoff``
+  and hand-off; release 1.1 and ECO 1 were not signed off again in it.
 - ID's version stays 2, so ECO 2 cannot be told from release 1.2 by ID.
 - Run rq_shift shows only VOCAB's fault, and the mutant of the new line is caught by the
   requantizer's own check alone.
