@@ -18,7 +18,8 @@ flop ANDed with the inactive synchronized reset.
 ================== ==== ====== =========================================================
 Signal             Dir  Width  Meaning
 ================== ==== ====== =========================================================
-``clk``            in   1      Core clock, 943 ps or slower
+``clk``            in   1      Core clock, 943 ps or slower, and no slower than
+                               ``clk_cfg``
 ``rst_n``          in   1      Core reset, active low, at least 16 ``clk`` cycles
 ``frame_valid``    in   1      Frame beat offered
 ``frame_ready``    out  1      Frame beat taken
@@ -32,8 +33,8 @@ Signal             Dir  Width  Meaning
 ``score_valid``    out  1      Score word offered
 ``score_ready``    in   1      Score word taken
 ``score_data``     out  64     Score word
-``clk_cfg``        in   1      Configuration clock, 5 ns or faster, asynchronous to
-                               ``clk``
+``clk_cfg``        in   1      Configuration clock, 5 ns or faster but no faster
+                               than ``clk``, asynchronous to ``clk``
 ``rst_cfg_n``      in   1      Configuration reset, active low, at least 4 ``clk_cfg``
                                cycles
 ``cfg_req``        in   1      Register request (four-phase)

@@ -411,8 +411,13 @@ reset lasts only one to three cycles. The configuration side drops its request a
 two ``clk_cfg`` cycles (10 ns) after it samples the cut acknowledge, and the core
 samples the request again only 16 cycles (15.1 ns) after its reset acts, so a sampled
 access is not carried out twice. An acknowledge that is not sampled leaves the request
-up, and the access is carried out again after the reset. The reset lengths and the
-bridge therefore allow ``clk`` at 943 ps or slower and ``clk_cfg`` at 5 ns or faster.
+up, and the access is carried out again after the reset. A configuration reset
+restarts the configuration side's acknowledge synchronizer, whose first real sample
+comes four ``clk_cfg`` cycles after the reset acts at the shortest reset, and the core
+can raise the acknowledge of an access that it took just before that reset up to two
+``clk`` cycles after the reset acts. The reset lengths and the bridge therefore allow
+``clk`` at 943 ps or slower and ``clk_cfg`` at 5 ns or faster, with the ``clk_cfg``
+period at least the ``clk`` period.
 
 At power-up ``rst_n`` and ``rst_cfg_n`` are low together, each for at least its minimum
 length, and either may rise first. The bridge's payload registers have no reset, so a
